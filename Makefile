@@ -1,0 +1,119 @@
+BUILD = build
+STAGES = 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair
+
+# sources and macros of each level
+walker_lane_DIR = lane
+walker_lane_SOURCES = rtl/common/fw_pkg.sv $(sort $(wildcard rtl/lane/*.sv)) \
+  rtl/common/seg_buffer_ram.sv rtl/common/pos_stack_ram.sv rtl/common/clock_gate.sv
+walker_lane_MACROS = fakeram7_128x64 fakeram7_64x256
+
+fiber_walker_DIR = top
+fiber_walker_SOURCES = rtl/common/fw_pkg.sv $(sort $(wildcard rtl/top/*.sv)) rtl/lane/walker_lane.sv \
+  rtl/common/cache_bank_ram.sv rtl/common/reset_sync.sv rtl/common/clock_gate.sv
+fiber_walker_MACROS = fakeram_256x64
+fiber_walker_BLOCK = walker_lane
+LANE_VIEWS = $(BUILD)/walker_lane/views
+fiber_walker_BLOCK_FILES = $(LANE_VIEWS)/walker_lane.lef $(LANE_VIEWS)/walker_lane_ss.lib $(LANE_VIEWS)/walker_lane_ff.lib
+
+include tools/tools.mk
+-include model/murphi/model.mk
+
+# layout script of each stage: the level's own where it has one
+stage_script = $(firstword $(wildcard flow/$($(1)_DIR)/$(2).tcl) flow/$(2).tcl)
+stage_name = $(word 2,$(subst _, ,$(1)))
+
+# A stage is redone when the content of its inputs changes: its .hash file is rewritten only then.
+define update_hash
+	@mkdir -p $(@D)
+	@( sha256sum $(filter-out FORCE,$^) ; echo '$(strip $(1))' ) > $@.new
+	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; fi
+endef
+
+.PHONY: all lane top FORCE
+all: top
+lane: $(BUILD)/walker_lane/place/8_repair.odb views
+top: $(BUILD)/fiber_walker/place/8_repair.odb
+FORCE:
+.SECONDARY:
+
+define level_rules
+# synthesis
+$(BUILD)/$(1)/synth/$(1).hash: $($(1)_SOURCES) constraints/$(1).func.sdc tools/synth.tcl $(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) FORCE
+	$$(call update_hash,$(1) $($(1)_MACROS))
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/$(1).hash
+	rm -rf $$(@D)/stages
+	TOP=$(1) OUT=$$(@D) SOURCES="$($(1)_SOURCES)" SDC=constraints/$(1).func.sdc THREADS=$(THREADS) \
+	  MACROS="$($(1)_MACROS)" BLOCK=$($(1)_BLOCK) BLOCK_LIB=$(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) \
+	  $$(SYNTHESIZE) > $$(@D)/synth.log 2>&1
+	mv $$(@D)/synth.v $$@
+
+# layout stages, each from the database of the one before
+$(1)_LAYOUT_ENV = FLOW_LEVEL=$(1) FLOW_LEVEL_DIR=$($(1)_DIR) FLOW_SCRIPTS=flow FLOW_SDC=constraints/$(1).func.sdc \
+  FLOW_MACROS="$($(1)_MACROS)" $(if $($(1)_BLOCK),FLOW_BLOCK_LEF=$(LANE_VIEWS)/walker_lane.lef \
+  FLOW_BLOCK_LIB_SLOW=$(LANE_VIEWS)/walker_lane_ss.lib FLOW_BLOCK_LIB_FAST=$(LANE_VIEWS)/walker_lane_ff.lib)
+$(BUILD)/$(1)/place/1_floorplan.input = $(BUILD)/$(1)/synth/$(1).v
+$(BUILD)/$(1)/place/2_macros.input = $(BUILD)/$(1)/place/1_floorplan.odb
+$(BUILD)/$(1)/place/3_pins.input = $(BUILD)/$(1)/place/2_macros.odb
+$(BUILD)/$(1)/place/4_taps.input = $(BUILD)/$(1)/place/3_pins.odb
+$(BUILD)/$(1)/place/5_pdn.input = $(BUILD)/$(1)/place/4_taps.odb
+$(BUILD)/$(1)/place/6_scan.input = $(BUILD)/$(1)/place/5_pdn.odb
+$(BUILD)/$(1)/place/7_place.input = $(BUILD)/$(1)/place/6_scan.odb
+$(BUILD)/$(1)/place/8_repair.input = $(BUILD)/$(1)/place/7_place.odb
+endef
+$(foreach level,walker_lane fiber_walker,$(eval $(call level_rules,$(level))))
+
+stage_inputs = $($(1).input) flow/load.tcl flow/$($(2)_DIR)/settings.tcl constraints/$(2).func.sdc \
+  $(call stage_script,$(2),$(call stage_name,$(notdir $(1)))) $(if $($(2)_BLOCK),$(fiber_walker_BLOCK_FILES))
+
+define stage_rules
+$(BUILD)/$(1)/place/$(2).hash: $(call stage_inputs,$(BUILD)/$(1)/place/$(2),$(1)) FORCE
+	$$(call update_hash,$$($(1)_LAYOUT_ENV))
+$(BUILD)/$(1)/place/$(2).odb: $(BUILD)/$(1)/place/$(2).hash
+	$$($(1)_LAYOUT_ENV) FLOW_IN=$$($$(basename $$@).input) FLOW_OUT=$$@ \
+	  $$(LAYOUT) -log $(BUILD)/$(1)/place/$(2).log $(call stage_script,$(1),$(call stage_name,$(2))) > /dev/null
+endef
+$(foreach level,walker_lane fiber_walker,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# lane views for the top, one corner a session, from constraints without the port drivers
+$(LANE_VIEWS)/views.sdc: constraints/walker_lane.func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+view_corner = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
+$(LANE_VIEWS)/walker_lane_%.hash: $(BUILD)/walker_lane/place/8_repair.odb $(LANE_VIEWS)/views.sdc flow/views.tcl \
+  flow/load.tcl flow/lane/settings.tcl FORCE
+	$(call update_hash,$*)
+$(LANE_VIEWS)/walker_lane_%.lib: $(LANE_VIEWS)/walker_lane_%.hash
+	$(walker_lane_LAYOUT_ENV) FLOW_SDC=$(LANE_VIEWS)/views.sdc FLOW_CORNERS=$(call view_corner,$*) \
+	  FLOW_IN=$(BUILD)/walker_lane/place/8_repair.odb FLOW_OUT=$@ $(if $(filter ss,$*),FLOW_LEF=$(LANE_VIEWS)/walker_lane.lef) \
+	  $(LAYOUT) -log $(LANE_VIEWS)/walker_lane_$*.log flow/views.tcl > /dev/null
+$(LANE_VIEWS)/walker_lane.lef: $(LANE_VIEWS)/walker_lane_ss.lib ;
+views: $(LANE_VIEWS)/walker_lane.lef $(LANE_VIEWS)/walker_lane_ss.lib $(LANE_VIEWS)/walker_lane_tt.lib $(LANE_VIEWS)/walker_lane_ff.lib
+.PHONY: views
+
+# checks of the lane's flow through placement, for CI
+LANE_PLACED = $(BUILD)/walker_lane/place/8_repair
+.PHONY: ci-flow ci-equivalence ci-floorplan ci
+ci-flow: $(LANE_PLACED).odb
+	$(LAYOUT_LOG_CHECK) $(BUILD)/walker_lane/synth/synth.log $(foreach stage,$(STAGES),$(BUILD)/walker_lane/place/$(stage).log)
+ci-equivalence: $(BUILD)/walker_lane/equiv/report.json
+ci-floorplan: $(LANE_PLACED).odb
+	python3 scripts/check_floorplan.py walker_lane $(LANE_PLACED).def flow/lane/settings.tcl
+	! python3 scripts/check_floorplan.py walker_lane $(LANE_PLACED).def tests/cases/floorplan_wrong_settings/settings.tcl
+ci: ci-flow ci-equivalence ci-floorplan
+
+# the floorplan check of the top
+check-top: $(BUILD)/fiber_walker/place/8_repair.odb
+	python3 scripts/check_floorplan.py fiber_walker $(BUILD)/fiber_walker/place/8_repair.def flow/top/settings.tcl \
+	  --lef $(LANE_VIEWS)/walker_lane.lef
+.PHONY: check-top
+
+# pictures of the placed levels, for runs/
+runs/walker_lane_placed.png: $(BUILD)/walker_lane/place/8_repair.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_MACROS="$(walker_lane_MACROS)" FLOW_IN=$(BUILD)/walker_lane/place/8_repair.def \
+	  FLOW_OUT=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/walker_lane/place/picture.log 2>&1
+runs/fiber_walker_placed.png: $(BUILD)/fiber_walker/place/8_repair.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_MACROS="$(fiber_walker_MACROS)" FLOW_BLOCK_LEF=$(LANE_VIEWS)/walker_lane.lef \
+	  FLOW_IN=$(BUILD)/fiber_walker/place/8_repair.def FLOW_OUT=$@ openroad -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/fiber_walker/place/picture.log 2>&1
+pictures: runs/walker_lane_placed.png runs/fiber_walker_placed.png
+.PHONY: pictures

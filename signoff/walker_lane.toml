@@ -1,0 +1,69 @@
+include = "signoff/walker_lane.limits.toml"
+design = "designs/walker_lane.json"
+
+[files]
+synth = "build/walker_lane/synth/walker_lane.v"
+def = "build/walker_lane/final/walker_lane.def"
+gds = "build/walker_lane/final/walker_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/walker_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/walker_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# port budgets of the lane, derived from the top floorplan in the floorplan document, "Lane port budgets"
+[[timing.port]]
+name = ["task_*", "tuple_*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["seg_req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["seg_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = ["ctl_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
