@@ -1,0 +1,227 @@
+Specification
+=============
+
+The walker ``fiber_walker`` intersects up to four operand trees, stored as compressed sparse fibers, and emits one match tuple for every leaf coordinate that all of them hold along equal coordinates at every level above it. Each task names one tree per operand and a depth. Four lanes (``walker_lane``) walk tasks independently, and each lane retires one intersect step per cycle while its operands are resident in its segment buffers. The final revision adds union mode, in which a tuple is emitted for every coordinate that any operand holds.
+
+Ports, fields and registers are defined in the Interface document, which this specification follows throughout.
+
+Walk
+----
+
+The operand format is given in the Interface document, section "Operand trees in memory". A fiber is a range of positions ``[b, e)`` in one level array. The root entry of operand ``k`` names the fiber at level 1 that the walk of operand ``k`` starts from. A walk of depth ``D`` takes part at levels 1 to ``D``, and level ``D`` is its leaf level. Only the operands whose bit is set in the task's operand mask take part.
+
+Every level of a walk keeps one head per operand, the position of the operand's next entry in its current fiber. At each step the core compares the coordinates at the heads:
+
+* When all heads hold the same coordinate, the step is a match. At the leaf level it emits one tuple. At a level above the leaf it descends into the child fibers of the matching entries, walks them completely, and then returns. Every head then moves on by one entry.
+* Otherwise every operand whose head coordinate is below the largest head coordinate moves its head to its first entry at or above that coordinate.
+
+A level ends as soon as the head of any operand reaches the end of its fiber. The walk ends when level 1 ends.
+
+A tuple holds the leaf coordinate, the leaf position of every operand in the mask, zero as the leaf position of every other operand, and the presence mask 4'b1111. The child fiber of the entry at position ``i`` is ``[end(i-1), end(i))``, with ``end(-1)`` taken as 0, so a match at position ``i`` needs the entry at ``i - 1`` as well.
+
+Union mode
+~~~~~~~~~~
+
+Union mode is opcode 1 in the final revision. At each step the core takes the smallest head coordinate, and every operand whose head holds that coordinate is present. At the leaf level the step emits one tuple, with the coordinate, the leaf positions of the present operands (zero for the others) and a presence mask with a bit for each present operand. At a level above the leaf it descends with the present operands only, and the walk below is again a union of those operands. Every present head then moves on by one entry, and every other head stays. A level ends when every operand's head has reached the end of its fiber.
+
+A tuple of union mode always has a nonzero presence mask that lies inside the operand mask. In union mode at the leaf level every step emits.
+
+Example
+~~~~~~~
+
+Operand 0 holds coordinates 2, 5 and 9 and operand 1 holds 5, 7 and 9 in fibers at depth 1.
+
+====  ======  ==========  =====================
+Step  Heads   Intersect   Union
+====  ======  ==========  =====================
+1     2, 5    advance     emit 2, mask 4'b0001
+2     5, 5    emit 5      emit 5, mask 4'b0011
+3     9, 7    advance     emit 7, mask 4'b0010
+4     9, 9    emit 9      emit 9, mask 4'b0011
+====  ======  ==========  =====================
+
+Both modes pass through the same heads here and take four steps. Intersect emits two tuples and union four.
+
+Order of results
+----------------
+
+Within one task, tuples leave in ascending order of their coordinate path, compared from level 1 down to the leaf, which is the order of a depth-first walk. None is lost or repeated. Every task ends with exactly one end-only slot, after all of its tuples, and a task without a match emits only that slot. Slots of different tasks can interleave in any order, on a lane's tuple port as well as on the block's, and the tag in every slot tells them apart. A lane runs one walk at a time on its core, but a reserved task can end while a walk runs.
+
+Reserved tasks
+--------------
+
+A task is reserved when its opcode is not intersect (or, in the final revision, union), its depth is 0 or above 8, or its operand mask is 0. A reserved task reads no memory and emits only its end-only slot. The lane raises ``ctl_task_reserved`` in the cycle in which it accepts the task, and the block counts the task in ``TASKS_RESERVED``. The base revision treats opcode 1 as reserved.
+
+Root positions of operands outside the mask carry no meaning and are never read.
+
+Reading the operands
+--------------------
+
+A lane reads its operands in runs through its ``seg_`` ports. A run is up to 128 consecutive entries of one level array of one operand. It begins with the entry before the first entry that it walks, unless that entry would lie at position -1, so a run walks at most 127 entries of a fiber, and a fiber longer than that is walked in several runs. A match on the first walked entry of a run then still finds its child fiber in the buffer.
+
+The crossbar reads the entry at position ``p`` of level ``l`` of operand slot ``s`` at byte address ``LEVEL_BASE[s][l] + 8 * p``. Software places every array so that this sum does not pass the top of the 40-bit address space.
+
+The lane keeps to these rules:
+
+* It requests only operands in the mask of a task that it holds, and only levels 0 to the task's depth.
+* Every requested position lies in the root entry of a task or the entry before it, in a fiber that the walk enters, or in the entry before such a fiber. It never requests position -1.
+* It holds at most one request per operand. A request is outstanding from its handshake until its last entry arrives, and a new request for the same operand may be taken in the cycle in which that entry arrives.
+* A request stays on ``seg_req_`` unchanged until it is taken.
+
+Lane behaviour
+--------------
+
+The lane holds up to eight walks. ``task_ready`` is high while fewer than eight walks are held and low while eight are held, and ``ctl_walks`` gives their number. A task is held from its handshake until its end-only slot has left, reserved tasks included. A slot on ``tuple_`` stays unchanged until it is taken. ``ctl_task_done`` is high in exactly the cycles in which an end-only slot is taken.
+
+``rst_n`` is synchronous, and the lane registers it once at the port, so its internal reset follows ``rst_n`` one cycle later. In every cycle in which the internal reset is active, no handshake completes on ``task_``, ``tuple_`` or ``seg_req_``. A reset drops every walk, run request and slot that the lane holds, and nothing of a task accepted before it leaves the lane afterwards. The crossbar is reset together with the lane, so entries of requests taken before the reset never arrive after it. In the first cycle after the internal reset ends, which is the second cycle after ``rst_n`` rises, the lane accepts a task that is offered. The top's own logic leaves reset one cycle before the lanes, and its dispatch holds a task until a lane is ready, so the top's ports accept in the first cycle after the top's reset ends.
+
+Throughput
+----------
+
+A lane's throughput is measured in steps per counted cycle.
+
+* A step is a cycle in which the core applies the advance rule to valid heads and then emits, descends or moves at least one head (``ctl_step``).
+* A counted cycle (``ctl_counted``) is a cycle in which the lane has a walk on its core, every head of the current level lies before the end of its fiber, and the run that holds each head has been written completely into the operand's segment buffer.
+* No cycle is counted while a run request of the lane is outstanding, up to and including the cycle in which its last entry arrives.
+* Every counted cycle without a step is lost to exactly one cause: an empty window (``ctl_lost_window``, the window does not yet hold the entries that the step needs), a galloping probe (``ctl_lost_probe``) or a full emitter (``ctl_lost_emit``, a leaf match waits for room). No other cycle is marked lost.
+
+The advance rule fixes the number of steps of a walk, which the reference model counts. An advance that runs a head past the end of its fiber may end the level without a step, so a walk may take up to one step fewer per fiber level that it walks, and never more steps than the model.
+
+Cycles spent waiting for a run, descending before the child runs have arrived, and returning to a parent whose run must be read again are not counted. Steps that the core makes through the fill bypass while a run is still arriving are not counted either, because their cycles are not. The figure ``lane_steps_per_cycle`` is counted steps over counted cycles, and the block's figure adds the four lanes' figures. The targets are 1.0 per lane and 4.0 for the block, in the sustained workload, and a lane that stays below 1.0 there fails the workload run.
+
+Bounds
+~~~~~~
+
+Each segment buffer has one port, shared by fill writes, window reads and galloping probes, so a window gains at most one entry per cycle. An operand whose head moves on by ``k`` entries per step on average limits its lane to about ``1/k`` steps per counted cycle, whatever the window depth. With A = 0, 1, ..., 126 and B = 0, 4, ..., 124, A moves four entries in every two steps (a match, then an advance by three), so the lane settles at 0.5 step per counted cycle. This is a limit of the design, and the lost cycles are charged to the empty window. A lane must not read above 0.6 on this pair, which is the bound plus the eight entries that a full window may hold when counting starts. A higher reading means that the lane miscounts or moves a lagging head by fewer entries than the advance rule asks in one step.
+
+A lane emits at most one slot per cycle, so it keeps one step per cycle even when every step emits, as long as ``tuple_ready`` stays high. The block's tuple port carries two slots per cycle. Four lanes at one step per cycle therefore need at most half of their steps to emit. When every step emits (equal operands, or union mode at the leaf level) the block retires at most 2.0 steps per cycle, and the lanes lose the rest to a full emitter.
+
+When an advance target lies beyond the window, the galloping search unit probes the segment buffer at doubling and then halving distances. Each probe returns its verdict within 5 cycles, and every probe cycle is lost to the probe.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload is the case ``workload`` (see "Test plan"). Its densities are chosen so that no head ever moves on by more than one entry in one step, and a lane can therefore reach 1.0.
+
+=======================  ===========================================================================
+Property                 Value
+=======================  ===========================================================================
+Tasks                    8, intersect, depth 2, on the operand pairs 0-1 and 2-3 (twice each), 0-2, 1-3, 0-3 and 1-2
+Level-1 fibers           15 to 20 entries (mean 16), 6 to 13 matches per task
+Leaf fibers              110 to 128 entries (mean 120), a few of them in two runs
+Coordinates              Drawn in ascending order with gaps of 1 to 3. Each drawn coordinate is held by both operands with probability 1/3, else by one of them, and no operand holds two unshared coordinates in a row.
+Density                  Each operand holds about one coordinate in three of its fiber's range and two in three of the drawn coordinates.
+Head movement            0.67 entries per step on average for each operand, never more than one
+Match rate               0.33 of the steps emit (4,137 tuples in 12,560 steps of the reference model)
+Memory                   first entry four cycles after the request, then one entry per cycle without gaps
+Tuple port               ``tuple_ready`` always high
+=======================  ===========================================================================
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Case
+     - Steps per counted cycle
+     - Reason
+   * - workload
+     - 1.0 per lane, 4.0 for the block
+     - no head moves more than one entry per step, and at most half of the steps emit
+   * - starve_r1
+     - about 0.5, at most 0.6
+     - A moves two entries per step
+   * - equal_1024
+     - 1.0 per lane, 2.0 for the block
+     - every step emits, and the block's port carries two slots per cycle
+
+A lane whose core keeps pace with the fill makes most steps of ``equal_1024`` through the fill bypass, so that few of its cycles are counted. The lane testbench therefore also reports all steps per cycle with a walk held.
+
+Reference model
+---------------
+
+``model/walker_model.py`` computes the expected slots of every task from a memory image, the level base addresses and the descriptors. It follows the rules above through the same entries in memory that the hardware reads, and it counts the steps of the advance rule, the tuples, and the entries by which each head moves. Union mode is taken only with the option ``--union``. ``model/make_cases.py`` builds the operand trees, writes each case into ``tests/cases``, and checks the leaf coordinates and masks of every task against a direct walk of the trees that it built. The case format and the list of cases are in ``tests/cases/README.rst``.
+
+Test plan
+---------
+
+The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar and the merge around one ``walker_lane``. Its crossbar answers run requests in order, one entry per cycle, from the memory image of the case. It checks every slot against the expected slots of its tag, and it checks the rules of the sections "Reading the operands", "Lane behaviour" and "Throughput" in every cycle of every run, once the first reset has acted. At the end of every run without a reset it compares the number of steps with the reference model's. Every run takes its case with ``+case=NAME`` (or ``+test=workload``) and its random stream with ``+seed=N``. ``+union`` makes opcode 1 union for the final revision, whose cases are written with ``--union``. The last column names the finding of the Design review document that a run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Run
+     - Covers
+     - Finding
+   * - ``+test=workload``
+     - Sustained workload on every operand window, ``FIGURE lane_steps_per_cycle`` of at least 1.0, and the lost cycles by cause
+     - R1, R2
+   * - ``+case=starve_r1``
+     - The single-port bound, at most 0.6 step per counted cycle, with the lost-window count
+     - R1
+   * - ``+case=equal_1024``
+     - Every step a match over nine runs, with the steps made through the fill bypass
+     - R1
+   * - ``+case=run_boundary``
+     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, and every operand in turn galloping across runs of 300 dense entries, with cycles lost to probes
+     - R9
+   * - ``+case=reserved``
+     - Reserved opcodes, depth 0, 9 and 15, operand mask 0, and no memory read
+     - R3
+   * - ``+case=operands +seed=2``
+     - Every operand mask of one to four operands, random memory delays and back-pressure
+     - R3
+   * - ``+case=empty +seed=3``
+     - Empty fibers at every level, a root at position 0
+     - R3
+   * - ``+case=contexts``
+     - Ten tasks while memory and tuples are held, eight contexts filled and ``task_ready`` low
+     -
+   * - ``+case=reset +seed=4``
+     - ``rst_n`` in mid-traffic, no handshake in reset, a task offered in the first cycle after it
+     - R4
+   * - ``+case=random_wide +seed=5``
+     - Two to four operands of mixed density, fibers of up to 140 entries across runs
+     - R9
+   * - ``+case=random_deep +seed=6``
+     - Depth 3 to 8, high origins and coordinates near the top of the 32-bit range
+     -
+   * - ``+case=random_mixed +seed=7``
+     - Depth 1 to 4, every mask, empty fibers, reserved and union opcodes
+     - R3
+
+The top testbench ``tb/top/fiber_walker_tb.sv`` covers the findings that lie outside a lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 66 14
+
+   * - Run
+     - Covers
+     - Finding
+   * - ``+test=workload``
+     - Block throughput over four lanes, ``FIGURE steps_per_cycle``
+     - R1, R2
+   * - ``+test=r2``
+     - Every step a match, steps and tuples per cycle, at most two slots per beat
+     - R2
+   * - ``+test=r3``
+     - Four concurrent tasks sharing operand 0, one without a match, checked per tag
+     - R3
+   * - ``+test=r4``
+     - Each reset at eight phases within the cycle with valid held high, NoC flits counted through it
+     - R4, R8
+   * - ``+test=r5``
+     - A core reset between the two beats of a descriptor
+     - R5
+   * - ``+test=r6``
+     - Events on consecutive core cycles, counters and ``cfg_irq``
+     - R6
+   * - ``+test=r7``
+     - ``rst_cfg_n`` alone mid-walk, every read address inside the arrays
+     - R7
+
+The lane's own RTL asserts that each galloping probe returns its verdict within 5 cycles. The testbenches check the ports only.

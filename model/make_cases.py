@@ -1,0 +1,586 @@
+"""Builds the operand trees, descriptors and expected slots of every test case
+and writes them to tests/cases/<case>/."""
+
+import argparse
+import os
+import random
+
+from walker_model import (
+    ADDRESS_MASK,
+    MAX_DEPTH,
+    NUM_LEVEL_ARRAYS,
+    NUM_OPERANDS,
+    OP_INTERSECT,
+    OP_UNION,
+    WORD_MASK,
+    Memory,
+    Stats,
+    Task,
+    is_reserved,
+    walk_tasks,
+)
+
+SEED = 20261220
+MAX_IMAGE_WORDS = 65536
+MAX_TASKS = 256
+MAX_SLOTS = 16384
+
+FLAG_RANDOM_MEMORY = 1 << 0
+FLAG_RANDOM_TUPLE_READY = 1 << 1
+FLAG_HOLD = 1 << 2
+FLAG_RESET = 1 << 3
+FLAG_CEILING = 1 << 4
+FLAG_STEPS = 1 << 5
+FLAG_PROBE = 1 << 6
+FLAG_FLOOR = 1 << 7
+
+
+class Fiber(list):
+    """Entries of one fiber as (coordinate, child fiber or None)."""
+
+
+def leaf_fiber(coordinates):
+    return Fiber((coordinate, None) for coordinate in coordinates)
+
+
+def sample(rng, universe, density, offset=0):
+    return [offset + index for index in range(universe) if rng.random() < density]
+
+
+class Forest:
+    """The level arrays of one operand slot, built from its root trees."""
+
+    def __init__(self, origin=None):
+        self.roots = []
+        self.origin = origin
+
+    def add_root(self, fiber, coordinate=0):
+        self.roots.append((coordinate, fiber))
+        return len(self.roots) - 1
+
+    def arrays(self, rng):
+        levels = [self.roots]
+        while len(levels) <= MAX_DEPTH:
+            below = []
+            for _, child in levels[-1]:
+                if child:
+                    below.extend(child)
+            if not below and all(child is None for _, child in levels[-1]):
+                break
+            levels.append(below)
+
+        origins = self.origin or [0] * len(levels)
+        arrays = []
+        for level, entries in enumerate(levels):
+            words = []
+            end = origins[level + 1] if level + 1 < len(levels) else 0
+            if origins[level]:
+                words.append((end << 32) | rng.getrandbits(32))
+            for coordinate, child in entries:
+                if level + 1 < len(levels):
+                    end += len(child or [])
+                    words.append((end << 32) | coordinate)
+                else:
+                    words.append((rng.getrandbits(32) << 32) | coordinate)
+            arrays.append((origins[level], words))
+        return arrays
+
+
+class Case:
+    def __init__(self, name, image_base, flags=0):
+        self.name = name
+        self.image_base = image_base
+        self.flags = flags
+        self.forests = [Forest() for _ in range(NUM_OPERANDS)]
+        self.tasks = []
+        self.reset_after_tasks = 0
+        self.parameter = 0
+        self.next_tag = 0
+        self.root_fibers = []
+
+    def task(self, roots, depth, opmask, opcode=OP_INTERSECT, rng=None):
+        used = [operand for operand in range(NUM_OPERANDS) if opmask >> operand & 1 and operand < len(roots) and roots[operand] is not None]
+        full = []
+        for operand in range(NUM_OPERANDS):
+            if operand in used:
+                origin = self.forests[operand].origin
+                full.append(roots[operand] + (origin[0] if origin else 0))
+            else:
+                full.append(rng.getrandbits(32) | 0x8000_0000 if rng else WORD_MASK)
+        self.root_fibers.append({operand: self.forests[operand].roots[roots[operand]][1] for operand in used})
+        task = Task(tuple(full), opcode, depth, opmask, self.next_tag)
+        self.next_tag += 1
+        self.tasks.append(task)
+        return task
+
+    def build(self, rng, union_enabled=False):
+        words = []
+        bases = [[None] * NUM_LEVEL_ARRAYS for _ in range(NUM_OPERANDS)]
+        for operand, forest in enumerate(self.forests):
+            if not forest.roots:
+                continue
+            for level, (origin, array) in enumerate(forest.arrays(rng)):
+                first = len(words) - (origin - 1 if origin else 0)
+                bases[operand][level] = (self.image_base + 8 * first) & ADDRESS_MASK
+                words.extend(array)
+            words.append(rng.getrandbits(64))
+
+        if not words:
+            words.append(0)
+        # unused arrays point far outside the image, so that any read of them is caught
+        outside = (self.image_base + 8 * len(words) + 0x40_0000) & ADDRESS_MASK
+        for operand in range(NUM_OPERANDS):
+            for level in range(NUM_LEVEL_ARRAYS):
+                if bases[operand][level] is None:
+                    bases[operand][level] = (outside + 0x1_0000 * (NUM_LEVEL_ARRAYS * operand + level)) & ADDRESS_MASK
+
+        memory = Memory(self.image_base, words)
+        results = walk_tasks(memory, bases, self.tasks, union_enabled)
+        self.words = words
+        self.bases = bases
+        self.results = results
+        self.read_mask = 0
+        for task in self.tasks:
+            if not is_reserved(task, union_enabled):
+                self.read_mask |= task.opmask
+
+        for fibers, (task, task_slots, _) in zip(self.root_fibers, results):
+            if is_reserved(task, union_enabled):
+                continue
+            leaves = [(slot & WORD_MASK, (slot >> 160) & 0xF) for slot in task_slots[:-1]]
+            assert leaves == direct_leaves(fibers, task.depth, task.opcode == OP_UNION), (self.name, task.tag)
+
+        slots = sum(len(task_slots) for _, task_slots, _ in results)
+        assert len(words) <= MAX_IMAGE_WORDS, self.name
+        assert len(self.tasks) <= MAX_TASKS, self.name
+        assert slots <= MAX_SLOTS, self.name
+        assert len({task.tag for task in self.tasks}) == len(self.tasks), self.name
+        self.slot_count = slots
+
+        # an advance that runs a head off the end of its fiber may end the level without a step
+        total = Stats()
+        for _, _, stats in results:
+            total.add(stats)
+        self.steps_most = total.steps
+        self.steps_fewest = max(0, total.steps - total.levels)
+        if not self.flags & FLAG_RESET:
+            self.flags |= FLAG_STEPS
+
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        meta = [
+            self.image_base,
+            len(self.words),
+            len(self.tasks),
+            self.slot_count,
+            self.flags,
+            self.steps_fewest << 32 | self.steps_most,
+            self.read_mask,
+            self.reset_after_tasks << 32 | self.parameter,
+        ]
+        write_hex(f"{folder}/meta.hex", meta, 16)
+        write_hex(f"{folder}/base.hex", [self.bases[o][l] for o in range(NUM_OPERANDS) for l in range(NUM_LEVEL_ARRAYS)], 10)
+        write_hex(f"{folder}/image.hex", self.words, 16)
+        beats = []
+        for task in self.tasks:
+            beats.extend(task.beats())
+        write_hex(f"{folder}/tasks.hex", beats, 32)
+        write_hex(f"{folder}/expect.hex", [slot for _, task_slots, _ in self.results for slot in task_slots], 48)
+
+    def summary(self):
+        total = Stats()
+        for _, _, stats in self.results:
+            total.add(stats)
+        rate = total.emits / total.steps if total.steps else 0.0
+        per_step = [total.advanced[operand] / total.steps if total.steps else 0.0 for operand in range(NUM_OPERANDS)]
+        advance = " ".join(f"{value:.2f}" for value in per_step)
+        return (
+            f"{self.name:16s} words {len(self.words):6d} tasks {len(self.tasks):3d} slots {self.slot_count:5d} "
+            f"steps {total.steps:6d} emits {total.emits:5d} match rate {rate:.3f} entries per step {advance}"
+        )
+
+
+def direct_leaves(fibers, depth, union):
+    """Leaf coordinates and masks straight from the trees, as a cross-check of the walk over memory."""
+    maps = {operand: dict(fiber) for operand, fiber in fibers.items()}
+    if union:
+        coordinates = sorted(set().union(*maps.values()))
+    else:
+        coordinates = sorted(set.intersection(*(set(entries) for entries in maps.values())))
+    leaves = []
+    for coordinate in coordinates:
+        present = {operand: entries[coordinate] for operand, entries in maps.items() if coordinate in entries}
+        if depth == 1:
+            leaves.append((coordinate, sum(1 << operand for operand in present) if union else 0xF))
+        else:
+            leaves.extend(direct_leaves({operand: child or [] for operand, child in present.items()}, depth - 1, union))
+    return leaves
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n")
+
+
+def random_tree(rng, levels, universe, density, offsets, empty=0.0):
+    """One fiber with its subtrees; levels counts the levels from this fiber down."""
+    coordinates = sample(rng, universe[0], density[0], offsets[0])
+    if rng.random() < empty:
+        coordinates = []
+    fiber = Fiber()
+    for coordinate in coordinates:
+        child = None
+        if levels > 1:
+            child = random_tree(rng, levels - 1, universe[1:], density[1:], offsets[1:], empty)
+        fiber.append((coordinate, child))
+    return fiber
+
+
+def padding_root(rng, forest, levels, length=3):
+    """A root before the ones under test, so that their fibers begin above position 0."""
+    forest.add_root(random_tree(rng, levels, [8] * levels, [length / 8] * levels, [0] * levels), rng.getrandbits(32))
+
+
+# cases
+
+def interleaved_pair(rng, labels, match_rate):
+    """Two fibers in which a shared coordinate comes with probability match_rate and
+    neither operand holds two unshared coordinates in a row, so no step moves a
+    head by more than one entry."""
+    first, second = [], []
+    coordinate = rng.randrange(4)
+    previous = None
+    for _ in range(labels):
+        if rng.random() < match_rate:
+            kind = "both"
+        else:
+            kind = rng.choice([single for single in ("first", "second") if single != previous])
+        if kind in ("both", "first"):
+            first.append(coordinate)
+        if kind in ("both", "second"):
+            second.append(coordinate)
+        previous = kind
+        coordinate += rng.randint(1, 3)
+    return first, second
+
+
+def case_workload(rng):
+    case = Case("workload", 0x12_3456_0000, FLAG_FLOOR)
+
+    # the target of 1.0 step per counted cycle, for every pair of operand slots
+    case.parameter = 1000
+    for mask in (0b0011, 0b1100, 0b0101, 0b1010, 0b1001, 0b0110, 0b0011, 0b1100):
+        pair = [operand for operand in range(NUM_OPERANDS) if mask >> operand & 1]
+        outer = interleaved_pair(rng, 24, 1 / 3)
+        fibers = (Fiber(), Fiber())
+        for side in range(2):
+            for coordinate in outer[side]:
+                fibers[side].append([coordinate, leaf_fiber([])])
+        shared = set(outer[0]) & set(outer[1])
+        for coordinate in sorted(shared):
+            inner = interleaved_pair(rng, 180, 1 / 3)
+            for side in range(2):
+                for entry in fibers[side]:
+                    if entry[0] == coordinate:
+                        entry[1] = leaf_fiber(inner[side])
+        roots = [None] * NUM_OPERANDS
+        for side, operand in enumerate(pair):
+            roots[operand] = case.forests[operand].add_root(Fiber(tuple(entry) for entry in fibers[side]))
+        case.task(roots, 2, mask, rng=rng)
+    return case
+
+
+def case_starve_r1(rng):
+    case = Case("starve_r1", 0x00_0010_0000, FLAG_CEILING)
+
+    # the 1/k bound of 0.5, plus the eight entries that a full window holds when counting starts
+    case.parameter = 600
+    padding_root(rng, case.forests[0], 1)
+    padding_root(rng, case.forests[1], 1)
+    first = case.forests[0].add_root(leaf_fiber(range(127)))
+    second = case.forests[1].add_root(leaf_fiber(range(0, 128, 4)))
+    for _ in range(4):
+        case.task([first, second], 1, 0b0011, rng=rng)
+    return case
+
+
+def case_equal_1024(rng):
+    case = Case("equal_1024", 0x7F_0000_0000)
+    coordinates = sorted(rng.sample(range(1 << 20), 1024))
+    padding_root(rng, case.forests[0], 1)
+    first = case.forests[0].add_root(leaf_fiber(coordinates))
+    second = case.forests[1].add_root(leaf_fiber(coordinates))
+    case.task([first, second], 1, 0b0011, rng=rng)
+    return case
+
+
+def case_run_boundary(rng):
+    case = Case("run_boundary", 0x01_0000_0200, FLAG_RANDOM_MEMORY | FLAG_RANDOM_TUPLE_READY | FLAG_PROBE)
+    for operand in range(NUM_OPERANDS):
+        padding_root(rng, case.forests[operand], 2, length=5)
+
+    # matches fall on the first entry of each run of 127 and on its neighbours
+    matching = {0, 1, 126, 127, 128, 253, 254, 255}
+    for length in (127, 128, 129, 255):
+        roots = []
+        for operand in range(2):
+            fiber = Fiber()
+            for index in range(length):
+                coordinate = 2 * index if index in matching or operand == 1 else 2 * index + 1
+                child = leaf_fiber(sample(rng, 8, 0.5))
+                if index in matching:
+                    child = leaf_fiber(sorted(set(sample(rng, 8, 0.5)) | {3}))
+                fiber.append((coordinate, child))
+            roots.append(case.forests[operand].add_root(fiber))
+        case.task(roots, 2, 0b0011, rng=rng)
+
+    # a sparse operand against dense ones, so that every operand in turn skips far past its window and across runs
+    for dense_operand in range(NUM_OPERANDS):
+        coordinates = [0, 9, 70, 126, 127, 200, 254, 299] if dense_operand == 0 else [5, 140, 141, 290]
+        if dense_operand > 1:
+            coordinates = [0]
+            while coordinates[-1] < 280:
+                coordinates.append(coordinates[-1] + rng.choice((9, 12, 17, 33, 47, 65, 100)))
+        sparse_operand = (dense_operand + 1) % NUM_OPERANDS
+        others = [dense_operand, sparse_operand] + ([(dense_operand + 2) % NUM_OPERANDS] if dense_operand % 2 else [])
+        roots = [None] * NUM_OPERANDS
+        for operand in others:
+            held = coordinates if operand == sparse_operand else range(300)
+            fiber = Fiber((coordinate, leaf_fiber(sorted(set(sample(rng, 8, 0.5)) | {2}))) for coordinate in held)
+            roots[operand] = case.forests[operand].add_root(fiber)
+        case.task(roots, 2, sum(1 << operand for operand in others), rng=rng)
+    return case
+
+
+def case_reserved(rng):
+    case = Case("reserved", 0x00_0000_1000)
+    for opcode, depth, opmask in (
+        (4 if rng.union_enabled else OP_UNION, 2, 0b0011),
+        (2, 1, 0b0001),
+        (15, 3, 0b1111),
+        (OP_INTERSECT, 0, 0b0011),
+        (OP_INTERSECT, 9, 0b0011),
+        (OP_INTERSECT, 15, 0b0001),
+        (OP_INTERSECT, 2, 0b0000),
+        (7, 0, 0b0000),
+    ):
+        case.task([], depth, opmask, opcode, rng)
+    return case
+
+
+def case_operands(rng):
+    case = Case("operands", 0x3C_0000_0000, FLAG_RANDOM_MEMORY | FLAG_RANDOM_TUPLE_READY)
+    levels = 3
+    masks = [0b0001, 0b0010, 0b0100, 0b1000, 0b0011, 0b0101, 0b1010, 0b1001, 0b0110, 0b1100, 0b0111, 0b1011, 0b1101, 0b1110, 0b1111]
+    for mask in masks:
+        roots = [None] * NUM_OPERANDS
+        for operand in range(NUM_OPERANDS):
+            if mask >> operand & 1:
+                fiber = random_tree(rng, levels, [12, 10, 16], [0.7, 0.7, 0.6], [100, 0, 5000])
+                roots[operand] = case.forests[operand].add_root(fiber, rng.getrandbits(32))
+        case.task(roots, rng.choice((2, 3)) if bin(mask).count("1") > 1 else 3, mask, rng=rng)
+    return case
+
+
+def case_empty(rng):
+    case = Case("empty", 0x05_0000_0000, FLAG_RANDOM_MEMORY)
+    forests = case.forests
+
+    # root 0 of every slot has an empty fiber, so its child range is [0, 0)
+    empty = [forest.add_root(Fiber()) for forest in forests]
+    case.task(empty[:2], 1, 0b0011, rng=rng)
+    case.task(empty, 3, 0b1111, rng=rng)
+    case.task(empty[:1], 2, 0b0001, rng=rng)
+
+    # one operand empty, the other full
+    full = forests[1].add_root(random_tree(rng, 2, [20, 6], [0.6, 0.6], [0, 0]))
+    case.task([empty[0], full], 2, 0b0011, rng=rng)
+    case.task([None, full], 2, 0b0010, rng=rng)
+
+    # matching coordinates whose children are empty on one side
+    left = Fiber((coordinate, leaf_fiber([] if coordinate % 3 else [1, 4, 9])) for coordinate in range(0, 30, 2))
+    right = Fiber((coordinate, leaf_fiber([4, 9, 12] if coordinate % 4 else [])) for coordinate in range(0, 30, 2))
+    case.task([forests[0].add_root(left), forests[1].add_root(right)], 2, 0b0011, rng=rng)
+
+    # leaf fibers all empty below a full inner level
+    hollow = Fiber((coordinate, leaf_fiber([])) for coordinate in range(40))
+    case.task([None, None, forests[2].add_root(hollow), forests[3].add_root(hollow)], 2, 0b1100, rng=rng)
+
+    # a trailing empty root after non-empty ones
+    last = forests[0].add_root(Fiber())
+    case.task([last, full, None, empty[3]], 1, 0b1011, rng=rng)
+    return case
+
+
+def case_contexts(rng):
+    case = Case("contexts", 0x00_8000_0000, FLAG_HOLD)
+    case.parameter = 300
+    for _ in range(10):
+        roots = []
+        for operand in range(2):
+            fiber = random_tree(rng, 2, [16, 16], [0.6, 0.6], [0, 0])
+            roots.append(case.forests[operand].add_root(fiber))
+        case.task(roots, 2, 0b0011, rng=rng)
+    return case
+
+
+def case_reset(rng):
+    case = Case("reset", 0x2A_0000_0000, FLAG_RESET | FLAG_RANDOM_TUPLE_READY)
+    case.parameter = 24
+    for index in range(6):
+        roots = []
+        for operand in range(3):
+            fiber = random_tree(rng, 2, [24, 40], [0.6, 0.6], [0, 0])
+            roots.append(case.forests[operand].add_root(fiber))
+        case.task(roots, 2, 0b0111, rng=rng)
+    case.reset_after_tasks = 3
+    return case
+
+
+def derived_tree(rng, base, keep, universe, density, offsets):
+    """A copy of base that keeps each entry with probability keep and adds a few of its own."""
+    held = {coordinate: child for coordinate, child in base if rng.random() < keep}
+    for coordinate in sample(rng, universe[0], density[0] * (1 - keep), offsets[0]):
+        if coordinate not in held:
+            held[coordinate] = None if len(universe) == 1 else random_tree(rng, len(universe) - 1, universe[1:], density[1:], offsets[1:])
+    fiber = Fiber()
+    for coordinate in sorted(held):
+        child = held[coordinate]
+        if child is not None and len(universe) > 1:
+            child = derived_tree(rng, child, keep, universe[1:], density[1:], offsets[1:])
+        fiber.append((coordinate, child))
+    return fiber
+
+
+def case_random(rng, name, image_base, tasks, depth_range, universe, density, empty, origin, least_operands=1, keeps=None):
+    case = Case(name, image_base, FLAG_RANDOM_MEMORY | FLAG_RANDOM_TUPLE_READY)
+    levels = max(depth_range)
+    if origin:
+        for forest in case.forests:
+            forest.origin = [rng.randrange(1, 1 << 31) for _ in range(levels + 1)]
+    offsets = [rng.choice((0, rng.randrange(1 << 31), (1 << 32) - universe[level])) for level in range(levels)]
+    for operand in range(NUM_OPERANDS):
+        padding_root(rng, case.forests[operand], levels, length=2)
+    for index in range(tasks):
+        mask = rng.choice([mask for mask in range(1, 16) if bin(mask).count("1") >= least_operands])
+        depth = rng.randint(*depth_range)
+        base = random_tree(rng, levels, universe, density, offsets, empty)
+        keep = rng.uniform(0.6, 0.95)
+        roots = [None] * NUM_OPERANDS
+        for operand in range(NUM_OPERANDS):
+            if mask >> operand & 1:
+                # a sparse operand against a dense one makes the dense one skip past its window
+                if keeps:
+                    keep = rng.choice(keeps)
+                fiber = derived_tree(rng, base, keep, universe, density, offsets)
+                if rng.random() < empty:
+                    fiber = Fiber()
+                roots[operand] = case.forests[operand].add_root(fiber, rng.getrandbits(32))
+        opcode = OP_INTERSECT
+        if index % 7 == 3:
+            opcode = OP_UNION
+        elif rng.random() < 0.1:
+            opcode = rng.randrange(2, 16)
+        case.task(roots, depth, mask, opcode, rng)
+    return case
+
+
+# cases for the top testbench
+
+def case_top_r2(rng):
+    case = Case("top_r2", 0x22_0000_0000)
+    for _ in range(8):
+        coordinates = sorted(rng.sample(range(1 << 16), 200))
+        roots = [case.forests[operand].add_root(leaf_fiber(coordinates)) for operand in range(2)]
+        case.task(roots, 1, 0b0011, rng=rng)
+    return case
+
+
+def case_top_r3(rng):
+    case = Case("top_r3", 0x33_0000_0200, FLAG_RANDOM_MEMORY)
+
+    # the shared tree holds even coordinates at level 1, and the task without a match odd ones
+    shared = mapped(random_tree(rng, 2, [24, 32], [0.6, 0.6], [0, 0]), lambda coordinate: 2 * coordinate)
+    first = case.forests[0].add_root(shared)
+    for index in range(4):
+        operand = 1 + index % 3
+        if index == 2:
+            other = Fiber((2 * position + 1, leaf_fiber([1, 2, 3])) for position in range(20))
+        else:
+            other = derived_tree(rng, shared, 0.7, [48, 32], [0.6, 0.6], [0, 0])
+        roots = [None] * NUM_OPERANDS
+        roots[0] = first
+        roots[operand] = case.forests[operand].add_root(other)
+        case.task(roots, 2, 0b0001 | 1 << operand, rng=rng)
+    return case
+
+
+def case_top_r6(rng):
+    case = Case("top_r6", 0x00_4000_0000)
+    for _ in range(16):
+        roots = [case.forests[operand].add_root(leaf_fiber(sample(rng, 6, 0.5))) for operand in range(2)]
+        case.task(roots, 1, 0b0011, rng=rng)
+    return case
+
+
+def mapped(fiber, function):
+    if fiber is None:
+        return None
+    return Fiber((function(coordinate), mapped(child, function)) for coordinate, child in fiber)
+
+
+def case_top_inval(rng, second):
+    """Two cases with the same arrays at the same addresses and different coordinates."""
+    case = Case("top_inval_b" if second else "top_inval_a", 0x5A_0000_0000)
+    shapes = random.Random(f"{SEED}:top_inval")
+    trees = [[random_tree(shapes, 2, [32, 40], [0.6, 0.6], [0, 0]) for _ in range(4)] for _ in range(2)]
+    if second:
+        case.next_tag = 0x40
+        trees[0] = [mapped(tree, lambda coordinate: 2 * coordinate) for tree in trees[0]]
+        trees[1] = [mapped(tree, lambda coordinate: 2 * coordinate + coordinate % 2) for tree in trees[1]]
+    for index in range(4):
+        roots = [case.forests[operand].add_root(trees[operand][index]) for operand in range(2)]
+        case.task(roots, 2, 0b0011, rng=rng)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "starve_r1": case_starve_r1,
+    "equal_1024": case_equal_1024,
+    "run_boundary": case_run_boundary,
+    "reserved": case_reserved,
+    "operands": case_operands,
+    "empty": case_empty,
+    "contexts": case_contexts,
+    "reset": case_reset,
+    "random_wide": lambda rng: case_random(rng, "random_wide", 0x0F_FFFF_0000, 7, (1, 2), [300, 24], [0.45, 0.5], 0.05, False, 2, [0.95, 0.7, 0.2, 0.05]),
+    "random_deep": lambda rng: case_random(rng, "random_deep", 0xC3_0000_0000, 16, (3, 8), [4, 3, 3, 3, 3, 3, 3, 3], [0.6] * 8, 0.05, True),
+    "random_mixed": lambda rng: case_random(rng, "random_mixed", 0x40_0000_0400, 16, (1, 4), [48, 3, 3, 6], [0.8, 0.7, 0.7, 0.7], 0.1, True, 1, [0.95, 0.5, 0.1]),
+    "top_r2": case_top_r2,
+    "top_r3": case_top_r3,
+    "top_r6": case_top_r6,
+    "top_inval_a": lambda rng: case_top_inval(rng, False),
+    "top_inval_b": lambda rng: case_top_inval(rng, True),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of the walker.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--union", action="store_true", help="expect union mode on opcode 1 (final revision)")
+    arguments = parser.parse_args()
+
+    for name, builder in CASES.items():
+        # every case draws from its own stream, so that a change to one leaves the others as they are
+        rng = random.Random(f"{SEED}:{name}")
+        rng.union_enabled = arguments.union
+        case = builder(rng)
+        case.build(rng, arguments.union)
+        case.write(os.path.join(arguments.out, case.name))
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()
