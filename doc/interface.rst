@@ -10,12 +10,12 @@ Operand trees in memory
 
 Every operand slot (0 to 3) has nine level arrays, level 0 to level 8, each at a base address set in the registers. An entry of any level is 64 bits, little-endian in memory, at byte address ``base + 8 * position``.
 
-============  =========================================================
-Bits          Field
-============  =========================================================
-31:0          coordinate
-63:32         end position of the entry's child fiber in the next level
-============  =========================================================
+=====  =========================================================
+Bits   Field
+=====  =========================================================
+31:0   coordinate
+63:32  end position of the entry's child fiber in the next level
+=====  =========================================================
 
 The child fiber of entry ``i`` is the range of positions ``[end(i-1), end(i))`` in the next level, where ``end(-1)`` is 0. Level 0 is the root array. A tree is named by the position of its root entry in level 0, whose coordinate is not compared. A walk of depth ``D`` (1 to 8) intersects levels 1 to ``D`` below the roots, and level ``D`` is the leaf level. A leaf position is the position of an entry in the leaf level. Coordinates within one fiber must be strictly ascending. A fiber may be empty, and a fiber may be of any length.
 
@@ -24,19 +24,19 @@ Task descriptors (``task_``)
 
 A descriptor is two beats of ``task_tdata``. The first beat has ``task_tlast`` low and the second has it high.
 
-=====  ========  ===========================================================
-Beat   Bits      Field
-=====  ========  ===========================================================
-0      31:0      root position of operand 0
-0      63:32     root position of operand 1
-0      95:64     root position of operand 2
-0      127:96    root position of operand 3
-1      3:0       opcode: 0 intersect, 1 union (final revision), others reserved
-1      7:4       depth ``D``, 1 to 8
-1      11:8      operand mask, bit ``k`` set when operand ``k`` takes part
-1      23:16     task tag, copied into every slot of the task
-1      others    ignored
-=====  ========  ===========================================================
+====  ======  ==============================================================
+Beat  Bits    Field
+====  ======  ==============================================================
+0     31:0    root position of operand 0
+0     63:32   root position of operand 1
+0     95:64   root position of operand 2
+0     127:96  root position of operand 3
+1     3:0     opcode: 0 intersect, 1 union (final revision), others reserved
+1     7:4     depth ``D``, 1 to 8
+1     11:8    operand mask, bit ``k`` set when operand ``k`` takes part
+1     23:16   task tag, copied into every slot of the task
+1     others  ignored
+====  ======  ==============================================================
 
 A descriptor whose opcode is reserved, whose depth is 0 or above 8, or whose operand mask is 0 is a reserved task. It reads no memory, emits its end-only slot and is counted in ``TASKS_RESERVED``. The base revision treats opcode 1 as reserved.
 
@@ -49,20 +49,20 @@ Match tuples (``tuple_``)
 
 ``tuple_tdata`` carries two 192-bit slots. Slot 0 is bits 191:0 and slot 1 is bits 383:192. A beat has at least one valid slot, and slot 1 is valid only when slot 0 is.
 
-=========  =======================================================
-Bits       Field
-=========  =======================================================
-31:0       coordinate at the leaf level
-63:32      leaf position of operand 0
-95:64      leaf position of operand 1
-127:96     leaf position of operand 2
-159:128    leaf position of operand 3
-163:160    presence mask, bit ``k`` for operand ``k``
-164        slot valid
-165        end of task
-173:166    task tag
-191:174    zero
-=========  =======================================================
+=======  ==========================================
+Bits     Field
+=======  ==========================================
+31:0     coordinate at the leaf level
+63:32    leaf position of operand 0
+95:64    leaf position of operand 1
+127:96   leaf position of operand 2
+159:128  leaf position of operand 3
+163:160  presence mask, bit ``k`` for operand ``k``
+164      slot valid
+165      end of task
+173:166  task tag
+191:174  zero
+=======  ==========================================
 
 In intersect mode a tuple is emitted for every leaf coordinate that every operand in the mask holds, along a path of equal coordinates at every level above it. Its presence mask is 4'b1111. An operand outside the operand mask takes no part, and its leaf position reads 0. Every tuple has a nonzero mask.
 
@@ -82,31 +82,31 @@ Registers (``cfg_``)
 
 The registers are read and written over AXI4-Lite on ``clk_cfg``. The register storage, counters and status are on ``clk_core``. Byte strobes are honoured. An address that is not in the map reads 0 and returns SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored and returns OKAY.
 
-=================  ==========  ======  =================================================
-Offset             Name        Access  Function
-=================  ==========  ======  =================================================
-0x000              ID          RO      0x4657_0100
-0x008              COMMAND     WO      bit 0 INVALIDATE, bit 1 CLEAR_COUNTERS; reads 0
-0x00C              STATUS      RO      bit 0 BUSY, bit 1 INVALIDATING
-0x010              IRQ_STATUS  RW1C    bit 0 TASK_DONE, bit 1 RESERVED_TASK, bit 2 READ_ERROR, bit 3 INVALIDATE_DONE, bit 4 FRAMING
-0x014              IRQ_ENABLE  RW      the same bits
-0x018              TASKS_DONE      RO  tasks whose end-only slot has left the tuple port
-0x01C              TASKS_RESERVED  RO  reserved tasks
-0x020              TUPLES_OUT      RO  tuples (nonzero mask) that have left the tuple port
-0x024              CACHE_MISSES    RO  line refills issued
-0x028              CACHE_LOOKUPS   RO  tag lookups
-0x02C              BEATS_DROPPED   RO  descriptor beats discarded by framing
-0x100 + 0x48 s + 8 l   LEVEL_BASE_LO   RW  bits 31:3 of the base of slot ``s`` level ``l``; bits 2:0 read 0
-0x104 + 0x48 s + 8 l   LEVEL_BASE_HI   RW  bits 7:0 are address bits 39:32
-0x400 + 0x20 n     LANE_STEPS      RO  steps of lane ``n``
-0x404 + 0x20 n     LANE_COUNTED    RO  counted cycles of lane ``n``
-0x408 + 0x20 n     LANE_LOST_WINDOW   RO  counted cycles lost to an empty window
-0x40C + 0x20 n     LANE_LOST_PROBE    RO  counted cycles lost to a galloping probe
-0x410 + 0x20 n     LANE_LOST_EMIT     RO  counted cycles lost to a full emitter
-0x414 + 0x20 n     LANE_WALKS      RO  walks held by lane ``n``, 0 to 8
-=================  ==========  ======  =================================================
+====================  ================  ======  ============================================================================================
+Offset                Name              Access  Function
+====================  ================  ======  ============================================================================================
+0x000                 ID                RO      0x4657_0100
+0x008                 COMMAND           WO      bit 0 INVALIDATE, bit 1 CLEAR_COUNTERS, reads 0
+0x00C                 STATUS            RO      bit 0 BUSY, bit 1 INVALIDATING
+0x010                 IRQ_STATUS        RW1C    bit 0 TASK_DONE, bit 1 RESERVED_TASK, bit 2 READ_ERROR, bit 3 INVALIDATE_DONE, bit 4 FRAMING
+0x014                 IRQ_ENABLE        RW      the same bits as IRQ_STATUS
+0x018                 TASKS_DONE        RO      tasks whose end-only slot has left the tuple port
+0x01C                 TASKS_RESERVED    RO      reserved tasks
+0x020                 TUPLES_OUT        RO      tuples (nonzero mask) that have left the tuple port
+0x024                 CACHE_MISSES      RO      line refills issued
+0x028                 CACHE_LOOKUPS     RO      tag lookups
+0x02C                 BEATS_DROPPED     RO      descriptor beats discarded by framing
+0x100 + 0x48 s + 8 l  LEVEL_BASE_LO     RW      bits 31:3 of the base of slot ``s`` level ``l``, bits 2:0 read 0
+0x104 + 0x48 s + 8 l  LEVEL_BASE_HI     RW      bits 7:0 are address bits 39:32
+0x400 + 0x20 n        LANE_STEPS        RO      steps of lane ``n`` made in counted cycles
+0x404 + 0x20 n        LANE_COUNTED      RO      counted cycles of lane ``n``
+0x408 + 0x20 n        LANE_LOST_WINDOW  RO      counted cycles lost to an empty window
+0x40C + 0x20 n        LANE_LOST_PROBE   RO      counted cycles lost to a galloping probe
+0x410 + 0x20 n        LANE_LOST_EMIT    RO      counted cycles lost to a full emitter
+0x414 + 0x20 n        LANE_WALKS        RO      walks held by lane ``n``, 0 to 8
+====================  ================  ======  ============================================================================================
 
-``s`` is 0 to 3, ``l`` is 0 to 8 and ``n`` is 0 to 3. BUSY is high while any task is held in dispatch, a lane or the merge. ``cfg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and is a level on ``clk_core`` timed to ``clk_cfg``. Counters are 32 bits and wrap.
+``s`` is 0 to 3, ``l`` is 0 to 8 and ``n`` is 0 to 3. A lane's throughput figure is LANE_STEPS over LANE_COUNTED. Steps that the core makes while a run is still arriving (through the fill bypass) are not counted, because their cycles are not counted either. BUSY is high while any task is held in dispatch, a lane or the merge. ``cfg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is registered on ``clk_cfg``, so it follows the status within one ``clk_cfg`` cycle. Counters are 32 bits and wrap.
 
 A write reaches the core registers as a single core-cycle event, so a COMMAND bit acts exactly once per write. INVALIDATE waits until no refill is outstanding, holds new misses back, then clears every tag and sets ``IRQ_STATUS.INVALIDATE_DONE``. A lane that reads a line after the invalidation fetches it again from memory. Software must not change arrays that a running task reads, so it writes new data to memory, then sets INVALIDATE, waits for INVALIDATE_DONE, then sends the tasks that use the data.
 
@@ -132,12 +132,12 @@ Scan (``scan_``, ``test_mode``)
 Resets
 ------
 
-============  =========================================================================================
-Reset         Effect
-============  =========================================================================================
-rst_core_n    Clears walks, dispatch, merge, cache tags, refills, configuration, status and counters. The task, tuple and read ports refuse transfers, and register accesses return SLVERR, until it ends.
-rst_cfg_n     Clears the AXI4-Lite interface only. An access in flight is dropped without a response. Walks, configuration and status are kept.
-============  =========================================================================================
+==========  ============================================================================================================================================================================================
+Reset       Effect
+==========  ============================================================================================================================================================================================
+rst_core_n  Clears walks, dispatch, merge, cache tags, refills, configuration, status and counters. The task, tuple and read ports refuse transfers, and register accesses return SLVERR, until it ends.
+rst_cfg_n   Clears the AXI4-Lite interface only. An access in flight is dropped without a response. Walks, configuration and status are kept.
+==========  ============================================================================================================================================================================================
 
 Each reset port is active low and is sampled by a two-stage synchronizer in its own domain, so the internal reset asserts and releases on a clock edge, two edges after the port. Every ready and valid at a port is qualified by the synchronized reset, so a port closes in the cycle in which the logic behind it enters reset. The first cycle after the internal reset ends accepts transfers normally.
 
@@ -146,42 +146,42 @@ A core reset while an AXI4-Lite access is being served completes that access onc
 Lane ports (``walker_lane``)
 ----------------------------
 
-The lane is a hardened partition with a single clock ``clk_core`` and the reset ``rst_n``, already synchronized.
+The lane is a hardened partition with a single clock ``clk_core`` and the reset ``rst_n``, already synchronized. The lane registers ``rst_n`` once, so its ports close one cycle after ``rst_n`` falls and open one cycle after it rises. ``ctl_step``, ``ctl_counted`` and the three ``ctl_lost_*`` outputs are registered and describe the cycle before the one in which they are high.
 
-================  =====  =======  ===============================================
-Port              Dir    Width    Function
-================  =====  =======  ===============================================
-task_valid        in     1        a task is offered
-task_ready        out    1        the lane has a free walk context
-task_root         in     128      root positions, operand ``k`` at bits ``32k+31:32k``
-task_opcode       in     4        opcode
-task_depth        in     4        depth
-task_opmask       in     4        operand mask
-task_tag          in     8        task tag
-tuple_valid       out    1        a slot is offered
-tuple_ready       in     1        merge takes it
-tuple_data        out    192      one slot
-seg_req_valid     out    1        a run request is offered
-seg_req_ready     in     1        the crossbar takes it
-seg_req_operand   out    2        operand slot
-seg_req_level     out    4        level, 0 to 8
-seg_req_pos       out    32       first position of the run
-seg_req_count     out    8        entries in the run, 1 to 128
-seg_rsp_valid     in     1        an entry returns
-seg_rsp_operand   in     2        its operand
-seg_rsp_data      in     64       the entry
-seg_rsp_last      in     1        the last entry of its run
-ctl_walks         out    4        walks held, 0 to 8
-ctl_task_done     out    1        a task's end-only slot left the lane this cycle
-ctl_task_reserved out    1        a reserved task was accepted this cycle
-ctl_step          out    1        the core made a step this cycle
-ctl_counted       out    1        this cycle counts for the throughput figure
-ctl_lost_window   out    1        a counted cycle lost to an empty window
-ctl_lost_probe    out    1        a counted cycle lost to a galloping probe
-ctl_lost_emit     out    1        a counted cycle lost to a full emitter
-scan_en           in     1        shift
-scan_in           in     4        chain inputs
-scan_out          out    4        chain outputs
-================  =====  =======  ===============================================
+=====================  ===  =======================================  ====================================================
+Port                   Dir  Width                                    Function
+=====================  ===  =======================================  ====================================================
+task_valid             in   1                                        a task is offered
+task_ready             out  1                                        the lane has a free walk context
+task_root              in   128                                      root positions, operand ``k`` at bits ``32k+31:32k``
+task_opcode            in   4                                        opcode
+task_depth             in   4                                        depth
+task_opmask            in   4                                        operand mask
+task_tag               in   8                                        task tag
+tuple_valid            out  1                                        a slot is offered
+tuple_ready            in   1                                        merge takes it
+tuple_data             out  192                                      one slot
+seg_req_valid          out  1                                        a run request is offered
+seg_req_ready          in   1                                        the crossbar takes it
+seg_req_operand        out  2                                        operand slot
+seg_req_level          out  4                                        level, 0 to 8
+seg_req_pos            out  32                                       first position of the run
+seg_req_count          out  8                                        entries in the run, 1 to 128
+seg_rsp_valid          in   1                                        an entry returns
+seg_rsp_operand        in   2                                        its operand
+seg_rsp_data           in   64                                       the entry
+seg_rsp_last           in   1                                        the last entry of its run
+ctl_walks              out  4                                        walks held, 0 to 8
+ctl_task_done          out  1                                        a task's end-only slot left the lane this cycle
+ctl_task_reserved out  1    a reserved task was accepted this cycle
+ctl_step               out  1                                        the core made a step this cycle (counted or not)
+ctl_counted            out  1                                        this cycle counts for the throughput figure
+ctl_lost_window        out  1                                        a counted cycle lost to an empty window
+ctl_lost_probe         out  1                                        a counted cycle lost to a galloping probe
+ctl_lost_emit          out  1                                        a counted cycle lost to a full emitter
+scan_en                in   1                                        shift
+scan_in                in   4                                        chain inputs
+scan_out               out  4                                        chain outputs
+=====================  ===  =======================================  ====================================================
 
 A run request is taken when ``seg_req_valid`` and ``seg_req_ready`` are both high. The crossbar returns the entries of each request in position order, at most one entry per cycle, and serves the requests of one lane in the order taken. Entries of different requests do not interleave. The lane accepts an entry in every cycle, as there is no ready on the return path. A lane holds at most one request per operand outstanding.

@@ -98,10 +98,17 @@ module walker_lane
   logic                                              end_push;
   logic                                              counted;
   logic                                              probing;
+  logic                                              lane_rst_n;
+
+  // lane reset
+  // registered once at the port, so rst_n loads one flop and every handshake sees the same reset
+  always_ff @(posedge clk_core) begin
+    lane_rst_n <= rst_n;
+  end
 
   // returning entries
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!lane_rst_n) begin
       return_valid <= 1'b0;
     end else begin
       return_valid <= seg_rsp_valid;
@@ -117,7 +124,7 @@ module walker_lane
   // level sequencer
   level_sequencer u_sequencer (
     .clk              (clk_core),
-    .rst_n            (rst_n),
+    .rst_n            (lane_rst_n),
     .scan_en          (scan_en),
     .task_valid       (task_valid),
     .task_ready       (task_ready),
@@ -154,7 +161,7 @@ module walker_lane
     .task_reserved    (ctl_task_reserved)
   );
 
-  assign seg_req_valid = request_valid & rst_n;
+  assign seg_req_valid = request_valid & lane_rst_n;
 
   // operand units
   for (genvar k = 0; k < NUM_OPS; k++) begin : g_operand
@@ -167,7 +174,7 @@ module walker_lane
 
     segment_buffer u_buffer (
       .clk             (clk_core),
-      .rst_n           (rst_n),
+      .rst_n           (lane_rst_n),
       .load            (load[k]),
       .fill_valid      (fill_valid[k]),
       .fill_last       (return_last),
@@ -189,7 +196,7 @@ module walker_lane
       .WINDOW_DEPTH (WINDOW_DEPTH)
     ) u_window (
       .clk            (clk_core),
-      .rst_n          (rst_n),
+      .rst_n          (lane_rst_n),
       .scan_en        (scan_en),
       .active         (walk_mask[k]),
       .advance_enable (core_enable & walk_mask[k]),
@@ -218,7 +225,7 @@ module walker_lane
 
     gallop_search u_gallop (
       .clk           (clk_core),
-      .rst_n         (rst_n),
+      .rst_n         (lane_rst_n),
       .start         (gallop_start[k]),
       .start_target  (head_max),
       .start_index   (tail_index[k]),
@@ -260,7 +267,7 @@ module walker_lane
   // tuple emitter
   tuple_emitter u_emitter (
     .clk          (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (lane_rst_n),
     .scan_en      (scan_en),
     .core_enable  (core_enable),
     .leaf_match   (leaf_match),
@@ -284,7 +291,7 @@ module walker_lane
   assign probing = |(gallop_busy & walk_mask);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!lane_rst_n) begin
       ctl_step <= 1'b0;
       ctl_counted <= 1'b0;
       ctl_lost_window <= 1'b0;
