@@ -92,14 +92,14 @@ views: $(LANE_VIEWS)/walker_lane.lef $(LANE_VIEWS)/walker_lane_ss.lib $(LANE_VIE
 
 # checks of the lane's flow through placement, for CI
 LANE_PLACED = $(BUILD)/walker_lane/place/8_repair
-.PHONY: ci-flow ci-equivalence ci-floorplan ci
+.PHONY: ci-flow ci-equivalence ci-floorplan ci-place
 ci-flow: $(LANE_PLACED).odb
 	$(LAYOUT_LOG_CHECK) $(BUILD)/walker_lane/synth/synth.log $(foreach stage,$(STAGES),$(BUILD)/walker_lane/place/$(stage).log)
 ci-equivalence: $(BUILD)/walker_lane/equiv/report.json
 ci-floorplan: $(LANE_PLACED).odb
 	python3 scripts/check_floorplan.py walker_lane $(LANE_PLACED).def flow/lane/settings.tcl
 	! python3 scripts/check_floorplan.py walker_lane $(LANE_PLACED).def tests/cases/floorplan_wrong_settings/settings.tcl
-ci: ci-flow ci-equivalence ci-floorplan
+ci-place: ci-flow ci-equivalence ci-floorplan
 
 # the floorplan check of the top
 check-top: $(BUILD)/fiber_walker/place/8_repair.odb
@@ -117,3 +117,21 @@ runs/fiber_walker_placed.png: $(BUILD)/fiber_walker/place/8_repair.odb flow/pict
 	  > $(BUILD)/fiber_walker/place/picture.log 2>&1
 pictures: runs/walker_lane_placed.png runs/fiber_walker_placed.png
 .PHONY: pictures
+
+# sign-off groups that CI runs on every landing, each with its own output folder
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CI = build/signoff/ci
+.PHONY: ci-signoff-lane ci-signoff-top ci-early-lane ci-early-top
+ci-signoff-lane:
+	signoff run signoff/walker_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane
+ci-signoff-top:
+	signoff run signoff/fiber_walker.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/fiber_walker
+ci-early-lane: $(LANE_PLACED).odb
+	signoff run signoff/walker_lane.toml --early $(LANE_PLACED).def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane.early
+ci-early-top: $(BUILD)/fiber_walker/synth/fiber_walker.v
+	signoff run signoff/fiber_walker.toml --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/fiber_walker.early
+
+# the test command that CI calls
+.PHONY: test
+test:
+	bash scripts/run_tests.sh
