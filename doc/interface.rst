@@ -108,7 +108,7 @@ Offset                Name              Access  Function
 
 ``s`` is 0 to 3, ``l`` is 0 to 8 and ``n`` is 0 to 3. A lane's throughput figure is LANE_STEPS over LANE_COUNTED. Steps that the core makes while a run is still arriving (through the fill bypass) are not counted, because their cycles are not counted either. BUSY is high while any task is held in dispatch, a lane or the merge. ``cfg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is registered on ``clk_cfg``, so it follows the status within one ``clk_cfg`` cycle. Counters are 32 bits and wrap.
 
-A write reaches the core registers as a single core-cycle event, so a COMMAND bit acts exactly once per write. INVALIDATE waits until no refill is outstanding, holds new misses back, then clears every tag and sets ``IRQ_STATUS.INVALIDATE_DONE``. A lane that reads a line after the invalidation fetches it again from memory. Software must not change arrays that a running task reads, so it writes new data to memory, then sets INVALIDATE, waits for INVALIDATE_DONE, then sends the tasks that use the data.
+A write reaches the core registers as a single core-cycle event, so a COMMAND bit acts exactly once per write. INVALIDATE holds new misses back and waits until no refill is outstanding and every lane stream has read once from the line it holds, then clears the valid bit of every line and sets ``IRQ_STATUS.INVALIDATE_DONE``. A lane that reads a line after the invalidation fetches it again from memory. Software must not change arrays that a running task reads, so it writes new data to memory, then sets INVALIDATE, waits for INVALIDATE_DONE, then sends the tasks that use the data.
 
 Where requests meet:
 

@@ -3,6 +3,7 @@ include tools/backend.mk
 # clock tree, routing and hand-off views of the lane, each stage from the database of the one before
 LANE = $(BUILD)/walker_lane
 LANE_FINAL = $(LANE)/final
+KIT = $(FLOW_HOME)/platforms/asap7
 BACKEND_STAGES = cts/1_stitch cts/2_cts route/1_route
 $(LANE)/cts/1_stitch.input = $(LANE)/place/8_repair.odb
 $(LANE)/cts/2_cts.input = $(LANE)/cts/1_stitch.odb
@@ -19,7 +20,8 @@ $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
 
 # final DEF, netlist and reports from the routed database
 $(LANE_FINAL)/walker_lane.input = $(LANE)/route/1_route.odb
-$(LANE_FINAL)/walker_lane.hash: $(call stage_inputs,$(LANE_FINAL)/walker_lane,walker_lane) flow/finish.tcl FORCE
+$(LANE_FINAL)/walker_lane.hash: $($(LANE_FINAL)/walker_lane.input) flow/load.tcl flow/lane/settings.tcl \
+  constraints/walker_lane.func.sdc flow/finish.tcl FORCE
 	$(call update_hash,$(walker_lane_LAYOUT_ENV))
 $(LANE_FINAL)/walker_lane.def: $(LANE_FINAL)/walker_lane.hash
 	$(walker_lane_LAYOUT_ENV) FLOW_IN=$($(LANE_FINAL)/walker_lane.input) FLOW_OUT=$@ \
@@ -27,13 +29,13 @@ $(LANE_FINAL)/walker_lane.def: $(LANE_FINAL)/walker_lane.hash
 $(LANE_FINAL)/walker_lane.v: $(LANE_FINAL)/walker_lane.def ;
 
 # The fakeram macros have no drawn layout and stay empty cells in the GDS, as in the stock flow.
-LANE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,$(walker_lane_MACROS),$(PLATFORM)/lef/$(macro).lef)
-LANE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(walker_lane_MACROS),$(KIT)/lef/$(macro).lef)
+LANE_CELL_GDS = $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(LANE_FINAL)/walker_lane.gds: $(LANE_FINAL)/walker_lane.def scripts/merge_gds.py
-	$(MERGE_GDS) --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(LANE_LEFS)) $(addprefix --gds ,$(LANE_CELL_GDS)) \
-	  --allow-empty 'fakeram.*' --top walker_lane $< $@.new > $(LANE_FINAL)/gds.log 2>&1
-	mv $@.new $@
+	$(MERGE_GDS) --tech $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(LANE_LEFS)) $(addprefix --gds ,$(LANE_CELL_GDS)) \
+	  --allow-empty 'fakeram.*' --top walker_lane $< $(LANE_FINAL)/partial.gds > $(LANE_FINAL)/gds.log 2>&1
+	mv $(LANE_FINAL)/partial.gds $@
 
 # views of the routed lane for the top, one corner a session, from constraints without the port drivers
 $(LANE_FINAL)/views.sdc: constraints/walker_lane.func.sdc
