@@ -8,17 +8,17 @@ All sizes are in micrometres. A placement row is 0.27 um tall and a site 0.054 u
 Top level
 ---------
 
-=======================  ==================  ============================================
-Item                     Size                Note
-=======================  ==================  ============================================
-Die                      410.40 x 210.60     7,580 sites by 776 rows, 0.54 margin
-Core                     409.32 x 209.52
-South band               37.8 tall           dispatch, merge, registers, reset synchronizers
-Lane row                 119.88 tall         four lanes, bottom edge 37.8 above the core
-North band               about 52 tall       cache banks, crossbar, refill
-Channels between lanes   10.0 (at most 12)   NoC stages in two of them
-Side margins             about 7.4           rows with taps only
-=======================  ==================  ============================================
+======================  =================  ===============================================
+Item                    Size               Note
+======================  =================  ===============================================
+Die                     430.92 x 210.60    7,960 sites by 776 rows, 0.54 margin
+Core                    429.84 x 209.52
+South band              37.8 tall          dispatch, merge, registers, reset synchronizers
+Lane row                119.88 tall        four lanes, bottom edge 37.8 above the core
+North band              about 52 tall      cache banks, crossbar, refill
+Channels between lanes  10.0 (at most 12)  NoC stages in two of them
+Side margins            about 9.8          rows with taps only
+======================  =================  ===============================================
 
 The four lanes stand in one row in the order of their index from west to east (``u_lane0`` to ``u_lane3``), all in R0, centred on the die. The macro placer puts them on its legal grid, so the three channels come to 9.98 to 10.03 um. Rows in the channels and side margins are cut 2 um away from each lane.
 
@@ -26,45 +26,45 @@ The eight cache banks (``fakeram_256x64``, 16.72 x 42.0) stand flush with the no
 
 The two NoC pass-through stages are fenced (exclusive regions) into the channel between lanes 0 and 1 and the channel between lanes 2 and 3. Each stage then has about 100 um of wire before or after it and the port, which the NoC budget of 420 ps inside covers with a wide margin. The bus crosses above the lanes on M6 in the routing stage, where the lanes have no metal.
 
-====================================================================  ======  =====================
-Pins                                                                  Edge    Range along the edge
-====================================================================  ======  =====================
-``scan_*``, ``test_mode``                                             south   70 to 140
-``task_*``                                                            south   140 to 203
-``clk_core``, ``rst_core_n``                                          south   203 to 207
-``tuple_*``                                                           south   207 to 290
-``cfg_*``, ``clk_cfg``, ``rst_cfg_n``                                 south   290 to 340
-``mem_*``                                                             north   120 to 290
-``noc_in_*``, ``clk_noc``                                             west    40 to 156, on M6
-``noc_out_*``                                                         east    40 to 156, on M6
-====================================================================  ======  =====================
+=====================================  =====  ====================
+Pins                                   Edge   Range along the edge
+=====================================  =====  ====================
+``scan_*``, ``test_mode``              south  70 to 140
+``task_*``                             south  140 to 203
+``clk_core``, ``rst_core_n``           south  203 to 207
+``tuple_*``                            south  207 to 290
+``cfg_*``, ``clk_cfg``, ``rst_cfg_n``  south  290 to 340
+``mem_*``                              north  120 to 290
+``noc_in_*``, ``clk_noc``              west   40 to 156, on M6
+``noc_out_*``                          east   40 to 156, on M6
+=====================================  =====  ====================
 
 Signal pins on the north and south edges are on M5. The core clock and reset enter at the middle of the south edge, so that the one reset synchronizer of the core stands at equal distance from the four lanes.
 
 Lane
 ----
 
-=======================  ==================  ============================================
-Item                     Size                Note
-=======================  ==================  ============================================
-Die                      91.152 x 119.88     1,668 sites by 440 rows, 0.54 margin
-Core                     90.072 x 118.80     10,700 um2
-Macros                   3,001 um2           4 x ``fakeram7_128x64``, 1 x ``fakeram7_64x256``
-Core less macros         7,700 um2
-=======================  ==================  ============================================
+================  ==============  ================================================
+Item              Size            Note
+================  ==============  ================================================
+Die               96.12 x 119.88  1,760 sites by 440 rows, 0.54 margin
+Core              95.04 x 118.80  11,291 um2
+Macros            3,001 um2       4 x ``fakeram7_128x64``, 1 x ``fakeram7_64x256``
+Core less macros  8,290 um2
+================  ==============  ================================================
 
-The outline is fixed so that the base revision's final standard-cell area (without fill, decap and tap cells) is 50% of the core area less the macros, which is 3,850 um2. At the first placement with repair the base lane comes to 45% (3,465 um2 for 21,782 cells at ``WINDOW_DEPTH`` = 8), which leaves five points for the clock tree, the hold buffers at the clock tree stage and routing repair. The final revision adds about 8% of logic and then comes to about 54% in the same outline.
+The outline is fixed so that the base revision's final standard-cell area (without fill, decap and tap cells) is 50% of the core area less the macros, which is 4,145 um2. ``WINDOW_DEPTH`` is 10, the depth whose lane comes nearest 26,000 placed cells at the first placement with repair (25,008 cells, see the run record "Window depth and lane outline"). At that placement the lane comes to 47.3% (3,924 um2), which leaves about three points for the clock tree, the hold buffers added at the clock tree stage and routing repair. The final revision adds about 8% of logic and then comes to about 54% in the same outline.
 
 Every macro stands flush with a core edge, with its pin side turned to the logic it serves. The position stack (``fakeram7_64x256``, 33.25 x 46.8) is at the south-west corner in MY, facing east into the level sequencer, which sits between it and the task pins. Segment buffers 0 and 1 (``fakeram7_128x64``, 16.72 x 21.6) stand on top of it at the west edge in MY, and segment buffers 2 and 3 at the same height at the east edge in R0, each facing its galloping search unit and lookahead window. The intersect core takes the middle between the two pairs, and the tuple emitter the south-east quarter next to the tuple pins. The macros are abutted in their column, so no row piece between them is shorter than 14 um. Rows are cut 2 um from every macro.
 
-==================================================  ======  =====================
-Pins                                                Edge    Range along the edge
-==================================================  ======  =====================
-``task_*``                                          south   2 to 38
-``ctl_*``, ``clk_core``, ``rst_n``, ``scan_*``      south   38 to 53
-``tuple_*``                                         south   53 to 89
-``seg_*``                                           north   2 to 89
-==================================================  ======  =====================
+==============================================  =====  ====================
+Pins                                            Edge   Range along the edge
+==============================================  =====  ====================
+``task_*``                                      south  2 to 38
+``ctl_*``, ``clk_core``, ``rst_n``, ``scan_*``  south  38 to 53
+``tuple_*``                                     south  53 to 89
+``seg_*``                                       north  2 to 89
+==============================================  =====  ====================
 
 Signal pins are on M5, where the top's router reaches them from the bands.
 
@@ -73,36 +73,36 @@ Lane port budgets
 
 A lane's port budget is the delay outside the lane, counted from the mean clock arrival at its registers, as the top's floorplan gives it. What is left of the period (1,176 ps less 35 ps of setup uncertainty) is the lane's own. Each figure below covers a clock-to-output of 60 to 95 ps of an RVT scan flop at SS, the top's logic on the path, buffered wire at about 35 ps per 100 um on M4 and M5, and the 5% derate.
 
-=====================  =====  ========  =======  =========================================================
-Ports                  Dir    Outside   Inside   Derivation
-=====================  =====  ========  =======  =========================================================
-``task_*``             in     350       791      dispatch register, lane choice (about 150), up to 180 um
-``task_ready``         out    400       741      up to 180 um to dispatch, lane choice and its register
-``tuple_*``            out    400       741      up to 180 um to merge, slot arbitration (about 250)
-``tuple_ready``        in     350       791      merge register and fan-out to four lanes
-``seg_req_*``          out    470       671      up to 150 um north, bank arbitration and address select
-``seg_req_ready``      in     470       671      bank arbiter grant from the north band
-``seg_rsp_*``          in     235       906      registered return path of the crossbar, up to 150 um
-``ctl_*``              out    400       741      up to 200 um to the event counters and their increment
-``rst_n``              in     350       791      one synchronizer for four lanes, 146 to 245 ps placed
-``scan_*``             both   30%       70%      as at the top
-=====================  =====  ========  =======  =========================================================
+=================  ====  =======  ======  ========================================================
+Ports              Dir   Outside  Inside  Derivation
+=================  ====  =======  ======  ========================================================
+``task_*``         in    350      791     dispatch register, lane choice (about 150), up to 180 um
+``task_ready``     out   400      741     up to 180 um to dispatch, lane choice and its register
+``tuple_*``        out   400      741     up to 180 um to merge, slot arbitration (about 250)
+``tuple_ready``    in    350      791     merge register and fan-out to four lanes
+``seg_req_*``      out   470      671     up to 150 um north, bank arbitration and address select
+``seg_req_ready``  in    470      671     bank arbiter grant from the north band
+``seg_rsp_*``      in    235      906     registered return path of the crossbar, up to 150 um
+``ctl_*``          out   400      741     up to 200 um to the event counters and their increment
+``rst_n``          in    350      791     one synchronizer for four lanes, 146 to 245 ps placed
+``scan_*``         both  30%      70%     as at the top
+=================  ====  =======  ======  ========================================================
 
 The lane's own paths to these ports are short where the ports are registered (``seg_rsp_*`` goes straight into registers), so the larger share goes to the top where it drives or collects across the die. In shift mode every port takes 30% of the 10 ns period.
 
 Power grid
 ----------
 
-==========  ===========================  ===================================================================
-Level       Layer                        Use
-==========  ===========================  ===================================================================
-lane        M1, M2                       rails on every row, 0.018 wide
-lane        M3                           straps 0.09 wide, pitch 10.8
-lane        M5                           straps 0.12 wide, pitch 5.4, over the SRAMs too; supply pins
-top         M1, M2                       rails on every row
-top         M5                           straps 0.12 wide, pitch 5.4, over the cache banks too
-top         M6, M7                       straps 0.288 wide, pitch 10.8, crossing the lanes' M5 pins; M7 supply pins
-==========  ===========================  ===================================================================
+=====  ======  ==========================================================================
+Level  Layer   Use
+=====  ======  ==========================================================================
+lane   M1, M2  rails on every row, 0.018 wide
+lane   M3      straps 0.09 wide, pitch 10.8
+lane   M5      straps 0.12 wide, pitch 5.4, over the SRAMs too; supply pins
+top    M1, M2  rails on every row
+top    M5      straps 0.12 wide, pitch 5.4, over the cache banks too
+top    M6, M7  straps 0.288 wide, pitch 10.8, crossing the lanes' M5 pins; M7 supply pins
+=====  ======  ==========================================================================
 
 The SRAMs' supply pins are M4 stripes across the whole macro, so the M5 straps above them connect through V4 vias at every crossing. The M6 to M7 vias are spread to a cut pitch of 0.34 by 0.08, because the default arrays break the cut spacing of the kit's rules. The static drop limit of 3% per rail is split into 1% in the lane and 2% in the top.
 

@@ -1,7 +1,7 @@
 module walker_lane
   import fw_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 10
 ) (
   input  logic                 clk_core,
   input  logic                 rst_n,
