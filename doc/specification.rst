@@ -147,7 +147,7 @@ Reference model
 Test plan
 ---------
 
-The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar and the merge around one ``walker_lane``. Its crossbar answers run requests in order, one entry per cycle, from the memory image of the case. It checks every slot against the expected slots of its tag, and it checks the rules of the sections "Reading the operands", "Lane behaviour" and "Throughput" in every cycle of every run, once the first reset has acted. At the end of every run without a reset it compares the number of steps with the reference model's. Every run takes its case with ``+case=NAME`` (or ``+test=workload``) and its random stream with ``+seed=N``. ``+union`` makes opcode 1 union for the final revision, whose cases are written with ``--union``. The last column names the finding of the Design review document that a run covers.
+The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar and the merge around one ``walker_lane``. Its crossbar answers run requests in order, one entry per cycle, from the memory image of the case. It checks every slot against the expected slots of its tag, and it checks the rules of the sections "Reading the operands", "Lane behaviour" and "Throughput" in every cycle of every run, once the first reset has acted. At the end of every run without a reset it compares the number of steps with the reference model's. Where no advance moves a head by four entries or more, the smallest window that the lane accepts, it allows a step fewer only for a level that ends on an advance, and it expects no cycle lost to a probe. Where ``tuple_ready`` stays high, it expects no cycle lost to a full emitter. In the random runs the task port changes three quarters into the cycle, so a lane that samples it other than on the rising edge takes a wrong task. The run ``run_boundary`` sends one task at a time and judges every walk on its own: its steps, a probe in every walk that has to skip past a window of twelve in a resident run, and a bound on the cycles lost to the empty window, which a search keeps to the refill after each far advance. Every run takes its case with ``+case=NAME`` (or ``+test=workload``) and its random stream with ``+seed=N``. ``+union`` makes opcode 1 union for the final revision, whose cases are written with ``--union``. The last column names the finding of the Design review document that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar an
      - Every step a match over nine runs, with the steps made through the fill bypass
      - R1
    * - ``+case=run_boundary``
-     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, and every operand in turn galloping across runs of 300 dense entries, with cycles lost to probes
+     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, every operand in turn galloping across runs of 300 dense entries and past the end of a run of 128 entries, with cycles lost to probes, and every ordered pair of operands with the lagging one moving one to nine entries per advance, with the steps of each walk
      - R9
    * - ``+case=reserved``
      - Reserved opcodes, depth 0, 9 and 15, operand mask 0, and no memory read

@@ -33,6 +33,12 @@ FLAG_CEILING = 1 << 4
 FLAG_STEPS = 1 << 5
 FLAG_PROBE = 1 << 6
 FLAG_FLOOR = 1 << 7
+FLAG_SERIAL = 1 << 8
+FLAG_NO_PROBE = 1 << 9
+
+# the largest and smallest window depths that the lane accepts
+WINDOW_MOST = 12
+WINDOW_FEWEST = 4
 
 
 class Fiber(list):
@@ -97,6 +103,8 @@ class Case:
         self.parameter = 0
         self.next_tag = 0
         self.root_fibers = []
+        self.probing = set()
+        self.lane = not name.startswith("top_")
 
     def task(self, roots, depth, opmask, opcode=OP_INTERSECT, rng=None):
         used = [operand for operand in range(NUM_OPERANDS) if opmask >> operand & 1 and operand < len(roots) and roots[operand] is not None]
@@ -150,6 +158,18 @@ class Case:
             leaves = [(slot & WORD_MASK, (slot >> 160) & 0xF) for slot in task_slots[:-1]]
             assert leaves == direct_leaves(fibers, task.depth, task.opcode == OP_UNION), (self.name, task.tag)
 
+        self.walks = []
+        for fibers, (task, _, stats) in zip(self.root_fibers, results):
+            walk = WalkCount()
+            if not is_reserved(task, union_enabled) and task.opcode != OP_UNION:
+                walk.intersect(fibers, task.depth)
+                assert walk.steps == stats.steps, (self.name, task.tag)
+            else:
+                walk.steps = stats.steps
+                walk.levels = stats.levels
+                walk.longest = WINDOW_FEWEST
+            self.walks.append(walk)
+
         slots = sum(len(task_slots) for _, task_slots, _ in results)
         assert len(words) <= MAX_IMAGE_WORDS, self.name
         assert len(self.tasks) <= MAX_TASKS, self.name
@@ -162,9 +182,16 @@ class Case:
         for _, _, stats in results:
             total.add(stats)
         self.steps_most = total.steps
-        self.steps_fewest = max(0, total.steps - total.levels)
+        if self.lane:
+            self.steps_fewest = sum(walk.fewest() for walk in self.walks)
+        else:
+            self.steps_fewest = max(0, total.steps - total.levels)
         if not self.flags & FLAG_RESET:
             self.flags |= FLAG_STEPS
+
+        # a target inside the smallest window never starts a galloping search
+        if self.lane and max(walk.longest for walk in self.walks) < WINDOW_FEWEST and total.steps:
+            self.flags |= FLAG_NO_PROBE
 
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)
@@ -186,6 +213,14 @@ class Case:
             beats.extend(task.beats())
         write_hex(f"{folder}/tasks.hex", beats, 32)
         write_hex(f"{folder}/expect.hex", [slot for _, task_slots, _ in self.results for slot in task_slots], 48)
+        if self.flags & FLAG_SERIAL:
+            lines = []
+            for index, walk in enumerate(self.walks):
+                probe = 1 if index in self.probing else 0
+                # a galloping search replaces the entries that it skips, so the window loses at most its refill per far advance
+                window = WINDOW_MOST * (walk.far + walk.levels)
+                lines.append(window << 48 | probe << 32 | walk.fewest() << 16 | walk.steps)
+            write_hex(f"{folder}/walks.hex", lines, 16)
 
     def summary(self):
         total = Stats()
@@ -198,6 +233,53 @@ class Case:
             f"{self.name:16s} words {len(self.words):6d} tasks {len(self.tasks):3d} slots {self.slot_count:5d} "
             f"steps {total.steps:6d} emits {total.emits:5d} match rate {rate:.3f} entries per step {advance}"
         )
+
+
+class WalkCount:
+    """Steps of an intersect walk taken straight from the trees, with the levels walked, the
+    levels that end on an advance, the advances that move a head past the smallest window
+    and the most entries that one head moves in one advance."""
+
+    def __init__(self):
+        self.steps = 0
+        self.levels = 0
+        self.off_end = 0
+        self.far = 0
+        self.longest = 0
+
+    def fewest(self):
+        # an advance that runs a head off the end of its fiber may end the level without a step
+        if self.longest < WINDOW_FEWEST:
+            return self.steps - self.off_end
+        return self.steps - self.levels
+
+    def intersect(self, fibers, depth):
+        self.levels += 1
+        heads = {operand: 0 for operand in fibers}
+        last_advance = False
+        while fibers and all(heads[operand] < len(fibers[operand]) for operand in fibers):
+            coordinates = {operand: fibers[operand][heads[operand]][0] for operand in fibers}
+            target = max(coordinates.values())
+            self.steps += 1
+            if all(coordinate == target for coordinate in coordinates.values()):
+                if depth > 1:
+                    self.intersect({operand: fibers[operand][heads[operand]][1] or [] for operand in fibers}, depth - 1)
+                for operand in heads:
+                    heads[operand] += 1
+                last_advance = False
+                continue
+            longest = 0
+            for operand, fiber in fibers.items():
+                moved = 0
+                while heads[operand] < len(fiber) and fiber[heads[operand]][0] < target:
+                    heads[operand] += 1
+                    moved += 1
+                longest = max(longest, moved)
+            self.longest = max(self.longest, longest)
+            self.far += longest >= WINDOW_FEWEST
+            last_advance = True
+        if last_advance:
+            self.off_end += 1
 
 
 def direct_leaves(fibers, depth, union):
@@ -316,7 +398,7 @@ def case_equal_1024(rng):
 
 
 def case_run_boundary(rng):
-    case = Case("run_boundary", 0x01_0000_0200, FLAG_RANDOM_MEMORY | FLAG_RANDOM_TUPLE_READY | FLAG_PROBE)
+    case = Case("run_boundary", 0x01_0000_0200, FLAG_RANDOM_MEMORY | FLAG_RANDOM_TUPLE_READY | FLAG_PROBE | FLAG_SERIAL)
     for operand in range(NUM_OPERANDS):
         padding_root(rng, case.forests[operand], 2, length=5)
 
@@ -349,7 +431,34 @@ def case_run_boundary(rng):
             held = coordinates if operand == sparse_operand else range(300)
             fiber = Fiber((coordinate, leaf_fiber(sorted(set(sample(rng, 8, 0.5)) | {2}))) for coordinate in held)
             roots[operand] = case.forests[operand].add_root(fiber)
+        case.probing.add(len(case.tasks))
         case.task(roots, 2, sum(1 << operand for operand in others), rng=rng)
+
+    # a sparse operand whose next coordinate lies past the end of the dense operand's run of 128 entries
+    for dense_operand in range(NUM_OPERANDS):
+        sparse_operand = (dense_operand + 1) % NUM_OPERANDS
+        others = [dense_operand, sparse_operand] + ([(dense_operand + 2) % NUM_OPERANDS] if dense_operand == 3 else [])
+        roots = [None] * NUM_OPERANDS
+        for operand in others:
+            held = [3, 200] if operand == sparse_operand else range(300)
+            roots[operand] = case.forests[operand].add_root(leaf_fiber(held))
+        case.probing.add(len(case.tasks))
+        case.task(roots, 1, sum(1 << operand for operand in others), rng=rng)
+
+    # every operand lags every other by one to nine entries in turn, with a one-entry leaf below each match
+    gaps = list(range(2, 11)) * 2
+    sparse = [0]
+    for gap in gaps:
+        sparse.append(sparse[-1] + gap)
+    for lagging in range(NUM_OPERANDS):
+        for leading in range(NUM_OPERANDS):
+            if leading == lagging:
+                continue
+            roots = [None] * NUM_OPERANDS
+            for operand, held in ((lagging, range(sparse[-1] + 1)), (leading, sparse)):
+                fiber = Fiber((coordinate, leaf_fiber([coordinate % 5])) for coordinate in held)
+                roots[operand] = case.forests[operand].add_root(fiber)
+            case.task(roots, 2, 1 << lagging | 1 << leading, rng=rng)
     return case
 
 

@@ -17,6 +17,8 @@ module walker_lane_tb;
   localparam int FLAG_STEPS = 5;
   localparam int FLAG_PROBE = 6;
   localparam int FLAG_FLOOR = 7;
+  localparam int FLAG_SERIAL = 8;
+  localparam int FLAG_NO_PROBE = 9;
 
   // clock and reset
   logic clk_core = 1'b0;
@@ -25,13 +27,13 @@ module walker_lane_tb;
   real period_ns = 1.176;
 
   // dut ports
-  logic task_valid = 1'b0;
+  logic task_valid;
   logic task_ready;
-  logic [NUM_OPS*POS_W-1:0] task_root = '0;
-  logic [OPCODE_W-1:0] task_opcode = '0;
-  logic [DEPTH_W-1:0] task_depth = '0;
-  logic [NUM_OPS-1:0] task_opmask = '0;
-  logic [TAG_W-1:0] task_tag = '0;
+  logic [NUM_OPS*POS_W-1:0] task_root;
+  logic [OPCODE_W-1:0] task_opcode;
+  logic [DEPTH_W-1:0] task_depth;
+  logic [NUM_OPS-1:0] task_opmask;
+  logic [TAG_W-1:0] task_tag;
   logic tuple_valid;
   logic tuple_ready = 1'b0;
   logic [SLOT_W-1:0] tuple_data;
@@ -122,6 +124,7 @@ module walker_lane_tb;
   int task_first [MAX_TASKS];
   int task_last [MAX_TASKS];
   int tag_task [256];
+  logic [63:0] walk_expect [0:MAX_TASKS-1];
 
   // run state
   int errors = 0;
@@ -215,6 +218,18 @@ module walker_lane_tb;
     $readmemh({case_dir, "/image.hex"}, image, 0, image_words - 1);
     $readmemh({case_dir, "/tasks.hex"}, beats, 0, 2 * task_count - 1);
     $readmemh({case_dir, "/expect.hex"}, expected, 0, slot_count - 1);
+    // bits 47:33 of every line are zero, so a line that stays all ones was not read
+    if (flags[FLAG_SERIAL]) begin
+      for (int t = 0; t < task_count; t++) walk_expect[t] = '1;
+      $readmemh({case_dir, "/walks.hex"}, walk_expect, 0, task_count - 1);
+      for (int t = 0; t < task_count; t++) begin
+        if (walk_expect[t][47:33] != '0) begin
+          $display("ERROR case %s: walks.hex missing or short", case_name);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+    end
 
     // split the expected slots by task
     begin
@@ -284,26 +299,36 @@ module walker_lane_tb;
   endfunction
 
   // dispatch
+  logic offer_valid = 1'b0;
+  logic [NUM_OPS*POS_W-1:0] offer_root = '0;
+  logic [OPCODE_W-1:0] offer_opcode = '0;
+  logic [DEPTH_W-1:0] offer_depth = '0;
+  logic [NUM_OPS-1:0] offer_opmask = '0;
+  logic [TAG_W-1:0] offer_tag = '0;
+  logic [NUM_OPS*POS_W+OPCODE_W+DEPTH_W+NUM_OPS+TAG_W:0] late_offer = '0;
   int send_index = 0;
   int send_limit = 0;
   int send_gap = 0;
+  logic lane_idle = 1'b1;
 
   always @(posedge clk_core) begin
     if (loaded) begin
-      if (task_valid && task_ready && rst_n && reset_acted) begin
+      logic fired;
+      fired = task_valid && task_ready && rst_n && reset_acted;
+      if (fired) begin
         send_index = send_index + 1;
-        task_valid <= 1'b0;
+        offer_valid <= 1'b0;
         send_gap = 0;
         if (flags[FLAG_RANDOM_MEMORY] && next_random(task_random) % 3 == 0) send_gap = next_random(task_random) % 24;
       end
 
       // idle task fields carry noise in the random cases, which the lane must ignore
       if (!task_valid && flags[FLAG_RANDOM_MEMORY]) begin
-        task_root <= {next_random(task_random), next_random(task_random), next_random(task_random), next_random(task_random)};
-        task_opcode <= 4'(next_random(task_random));
-        task_depth <= 4'(next_random(task_random));
-        task_opmask <= 4'(next_random(task_random));
-        task_tag <= 8'(next_random(task_random));
+        offer_root <= {next_random(task_random), next_random(task_random), next_random(task_random), next_random(task_random)};
+        offer_opcode <= 4'(next_random(task_random));
+        offer_depth <= 4'(next_random(task_random));
+        offer_opmask <= 4'(next_random(task_random));
+        offer_tag <= 8'(next_random(task_random));
       end
 
       send_limit = flags[FLAG_RESET] && !release_all ? reset_after_tasks : task_count;
@@ -311,17 +336,26 @@ module walker_lane_tb;
       if (!(task_valid && !(task_ready && rst_n && reset_acted))) begin
         if (send_gap > 0) begin
           send_gap = send_gap - 1;
-        end else if (send_index < send_limit) begin
-          task_valid <= 1'b1;
-          task_root <= beats[2*send_index];
-          task_opcode <= beats[2*send_index+1][3:0];
-          task_depth <= beats[2*send_index+1][7:4];
-          task_opmask <= beats[2*send_index+1][11:8];
-          task_tag <= beats[2*send_index+1][23:16];
+        end else if (send_index < send_limit && (!flags[FLAG_SERIAL] || (lane_idle && !fired))) begin
+          offer_valid <= 1'b1;
+          offer_root <= beats[2*send_index];
+          offer_opcode <= beats[2*send_index+1][3:0];
+          offer_depth <= beats[2*send_index+1][7:4];
+          offer_opmask <= beats[2*send_index+1][11:8];
+          offer_tag <= beats[2*send_index+1][23:16];
         end
       end
     end
   end
+
+  // the random cases change the task port three quarters into the cycle, since it is sampled on the rising edge only
+  always @(posedge clk_core) begin
+    #(period_ns * 0.75ns);
+    late_offer = {offer_valid, offer_root, offer_opcode, offer_depth, offer_opmask, offer_tag};
+  end
+
+  assign {task_valid, task_root, task_opcode, task_depth, task_opmask, task_tag} =
+    flags[FLAG_RANDOM_MEMORY] ? late_offer : {offer_valid, offer_root, offer_opcode, offer_depth, offer_opmask, offer_tag};
 
   // crossbar: one entry per cycle, requests served in order
   typedef struct packed {
@@ -478,12 +512,23 @@ module walker_lane_tb;
   longint lost_emit = 0;
   longint busy = 0;
 
+  // per task, when tasks are sent one at a time
+  int walk_task = 0;
+  longint walk_steps [MAX_TASKS];
+  longint walk_counted [MAX_TASKS];
+  longint walk_lost_window [MAX_TASKS];
+  longint walk_lost_probe [MAX_TASKS];
+
   initial begin
     for (int t = 0; t < MAX_TASKS; t++) begin
       accepted[t] = 1'b0;
       completed[t] = 1'b0;
       aborted[t] = 1'b0;
       next_slot[t] = 0;
+      walk_steps[t] = 0;
+      walk_counted[t] = 0;
+      walk_lost_window[t] = 0;
+      walk_lost_probe[t] = 0;
     end
   end
 
@@ -497,6 +542,7 @@ module walker_lane_tb;
 
     if (loaded && reset_acted && !rst_n) begin
       held = 0;
+      lane_idle <= 1'b1;
       if (rst_n_before) begin
         for (int t = 0; t < task_count; t++) begin
           if (accepted[t] && !completed[t] && !aborted[t]) begin
@@ -519,6 +565,7 @@ module walker_lane_tb;
         end else begin
           accepted[t] = 1'b1;
           accepted_count++;
+          walk_task = t;
         end
         if (ctl_walks >= 4'(NUM_CONTEXTS)) fail($sformatf("task accepted while %0d walks are held", ctl_walks));
         last_progress = cycle;
@@ -576,9 +623,14 @@ module walker_lane_tb;
       if (ctl_lost_probe) lost_probe++;
       if (ctl_lost_emit) lost_emit++;
       if (ctl_walks != 0) busy++;
+      if (ctl_step) walk_steps[walk_task]++;
+      if (ctl_counted) walk_counted[walk_task]++;
+      if (ctl_lost_window) walk_lost_window[walk_task]++;
+      if (ctl_lost_probe) walk_lost_probe[walk_task]++;
       if (seg_rsp_valid || (seg_req_valid && seg_req_ready)) last_progress = cycle;
 
       held = held + int'(task_fire) - int'(end_fire);
+      lane_idle <= held == 0;
 
       // contexts held back by the hold
       if (flags[FLAG_HOLD] && cycles_since_reset == case_parameter - 1) begin
@@ -682,6 +734,30 @@ module walker_lane_tb;
     if (flags[FLAG_STEPS] && (steps + uncounted_steps > steps_most || steps + uncounted_steps < steps_fewest))
       fail($sformatf("%0d steps, where the advance rule takes %0d to %0d", steps + uncounted_steps, steps_fewest, steps_most));
     if (flags[FLAG_PROBE] && lost_probe == 0) fail("no counted cycle was lost to a galloping probe");
+    if (flags[FLAG_NO_PROBE] && lost_probe != 0)
+      fail($sformatf("%0d counted cycles lost to a galloping probe, where no advance passes the smallest window", lost_probe));
+    if (!flags[FLAG_RANDOM_TUPLE_READY] && !flags[FLAG_HOLD] && lost_emit != 0)
+      fail($sformatf("%0d counted cycles lost to a full emitter while tuple_ready stayed high", lost_emit));
+
+    // walks one at a time
+    if (flags[FLAG_SERIAL]) begin
+      for (int t = 0; t < task_count; t++) begin
+        longint most;
+        longint fewest;
+        most = longint'(walk_expect[t][15:0]);
+        fewest = longint'(walk_expect[t][31:16]);
+        if (trace || walk_steps[t] < fewest || walk_steps[t] > most || walk_lost_window[t] > longint'(walk_expect[t][63:48]))
+          $display("task %0d (tag %0d): steps %0d of %0d to %0d, counted %0d, lost to window %0d, to probe %0d", t,
+                   beats[2*t+1][23:16], walk_steps[t], fewest, most, walk_counted[t], walk_lost_window[t], walk_lost_probe[t]);
+        if (walk_steps[t] < fewest || walk_steps[t] > most)
+          fail($sformatf("task %0d: %0d steps, where the advance rule takes %0d to %0d", t, walk_steps[t], fewest, most));
+        if (walk_expect[t][32] && walk_lost_probe[t] == 0)
+          fail($sformatf("task %0d: no counted cycle was lost to a galloping probe", t));
+        if (walk_lost_window[t] > longint'(walk_expect[t][63:48]))
+          fail($sformatf("task %0d: %0d counted cycles lost to the window, above the bound of %0d", t, walk_lost_window[t],
+                         walk_expect[t][63:48]));
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
