@@ -13,7 +13,8 @@ module intersect_core
   input  logic                                              leaf,
   input  logic                                              emit_space,
   output logic [NUM_OPS-1:0][WINDOW_DEPTH:0]                shift,
-  output logic                                              step,
+  output logic                                              matched,
+  output logic                                              advance_moves,
   output logic                                              leaf_match,
   output logic                                              inner_match,
   output logic                                              emit_stall,
@@ -32,7 +33,6 @@ module intersect_core
   logic [WINDOW_DEPTH:0]                hold_shift;
   logic                                 all_ready;
   logic                                 match;
-  logic                                 all_found;
   logic                                 take_match;
   logic                                 take_advance;
   logic [NUM_OPS-1:0][COORD_W-1:0]      head_candidate;
@@ -69,20 +69,15 @@ module intersect_core
     end
   end
 
-  // match and step
-  // An advance whose target lies beyond a window still moves the heads, but
-  // is no step. A window behind a run still arriving holds the core, because
-  // it can't refill while the fill takes the buffer port.
+  // match and advance
+  // A window behind a run still arriving holds the core, because it can't
+  // refill while the fill takes the buffer port.
   always_comb begin
     match = |active;
-    all_found = 1'b1;
     for (int k = 0; k < NUM_OPS; k++) begin
       head_ready[k] = (window_valid[k][0] & ~window_behind[k]) | ~active[k];
       if (active[k] && !hit[k][0]) begin
         match = 1'b0;
-      end
-      if (active[k] && no_hit[k] && !window_final[k]) begin
-        all_found = 1'b0;
       end
     end
   end
@@ -93,7 +88,19 @@ module intersect_core
   assign take_advance = all_ready & ~match;
   assign leaf_match = take_match & leaf;
   assign inner_match = take_match & ~leaf;
-  assign step = take_match | (take_advance & all_found);
+  assign matched = take_match;
+
+  // heads that move
+  // A lagging window without a candidate only waits until it is full or holds
+  // the end of its run, and such a cycle moves nothing.
+  always_comb begin
+    advance_moves = 1'b0;
+    for (int k = 0; k < NUM_OPS; k++) begin
+      if (active[k] && !hit[k][0] && (!no_hit[k] || window_valid[k][WINDOW_DEPTH-1] || window_final[k])) begin
+        advance_moves = take_advance;
+      end
+    end
+  end
 
   // shift per rule
   // A window without a candidate waits, and drops its entries only once it is

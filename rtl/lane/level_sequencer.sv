@@ -36,6 +36,7 @@ module level_sequencer
 
   // core and emitter
   output logic                            core_enable,
+  output logic                            level_exit,
   output logic [NUM_OPS-1:0]              walk_mask,
   output logic                            leaf,
   output logic [TAG_W-1:0]                walk_tag,
@@ -228,6 +229,7 @@ module level_sequencer
   assign buffer_read = ((state == WALK_DESCEND) & quiet) | (state == WALK_READ_BEGIN);
   assign buffer_read_head = state == WALK_READ_BEGIN;
   assign core_enable = state == WALK_RUN;
+  assign level_exit = (state == WALK_IDLE) | (state == WALK_DRAIN) | (state == WALK_DESCEND);
   assign end_push = (state == WALK_END) & emit_space;
 
   // walk control

@@ -89,6 +89,13 @@ module walker_lane
   logic                                              leaf;
   logic [TAG_W-1:0]                                  walk_tag;
   logic                                              step;
+  logic                                              matched;
+  logic                                              level_exit;
+  logic                                              advance_open;
+  logic [COORD_W-1:0]                                advance_target;
+  logic                                              advance_new;
+  logic                                              advance_moves;
+  logic                                              heads_reached;
   logic                                              leaf_match;
   logic                                              inner_match;
   logic                                              emit_stall;
@@ -150,6 +157,7 @@ module walker_lane
     .buffer_read_head (buffer_read_head),
     .buffer_child_end (child_end),
     .core_enable      (core_enable),
+    .level_exit       (level_exit),
     .walk_mask        (walk_mask),
     .leaf             (leaf),
     .walk_tag         (walk_tag),
@@ -255,7 +263,8 @@ module walker_lane
     .leaf         (leaf),
     .emit_space   (emit_space),
     .shift        (shift),
-    .step         (step),
+    .matched      (matched),
+    .advance_moves (advance_moves),
     .leaf_match   (leaf_match),
     .inner_match  (inner_match),
     .emit_stall   (emit_stall),
@@ -283,6 +292,39 @@ module walker_lane
     .tuple_data   (tuple_data),
     .task_done    (ctl_task_done)
   );
+
+  // step count
+  // An advance may take several cycles while windows drop entries or a search
+  // runs, and counts as one step in its first cycle that moves a head. It has
+  // ended once every head has reached its target, and only then does the next
+  // advance count.
+  always_comb begin
+    heads_reached = 1'b1;
+    for (int k = 0; k < NUM_OPS; k++) begin
+      if (walk_mask[k] && window[k][0] < advance_target) begin
+        heads_reached = 1'b0;
+      end
+    end
+  end
+
+  assign advance_new = advance_moves & (~advance_open | heads_reached);
+  assign step = matched | advance_new;
+
+  always_ff @(posedge clk_core) begin
+    if (!lane_rst_n) begin
+      advance_open <= 1'b0;
+    end else if (level_exit || matched) begin
+      advance_open <= 1'b0;
+    end else if (advance_moves) begin
+      advance_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (advance_new) begin
+      advance_target <= head_max;
+    end
+  end
 
   // throughput status
   // A head at the end of its run is not counted, as it waits for the next
