@@ -3,6 +3,7 @@ module cfg_interface
 (
   input  logic                  clk_cfg,
   input  logic                  rst_n,
+  input  logic                  core_rst_n,
   input  logic                  scan_en,
 
   // AXI4-Lite subordinate
@@ -42,6 +43,11 @@ module cfg_interface
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic                  aw_full_q;
+  logic                  aw_refused_q;
+  logic                  ar_refused_q;
+  logic                  refused;
+  logic                  request_q;
+  logic                  request_next_q;
   logic                  w_full_q;
   logic                  ar_full_q;
   logic [CFG_ADDR_W-3:0] aw_word_q;
@@ -90,18 +96,33 @@ module cfg_interface
   end
 
   // one access at a time
-  assign start_write = ~request_next & ~request & aw_full_q & w_full_q & ~bvalid_q;
-  assign start_read = ~request_next & ~request & ~start_write & ar_full_q & ~rvalid_q;
-  assign finish = request;
-  assign failed = ~response_served | response_error;
+  assign start_write = ~request_next_q & ~request_q & aw_full_q & w_full_q & ~bvalid_q;
+  assign start_read = ~request_next_q & ~request_q & ~start_write & ar_full_q & ~rvalid_q;
+  assign finish = request_q;
+  assign refused = request_write ? aw_refused_q : ar_refused_q;
+  assign failed = ~response_served | response_error | refused;
+
+  // An access taken while the core is in reset never reaches the core, even
+  // when the reset ends before its turn, and completes with SLVERR.
+  always_ff @(posedge clk_cfg) begin
+    if (aw_take) begin
+      aw_refused_q <= ~core_rst_n;
+    end
+    if (ar_take) begin
+      ar_refused_q <= ~core_rst_n;
+    end
+  end
+
+  assign request_next = request_next_q & ~refused;
+  assign request = request_q & ~refused;
 
   // The word is selected a cfg cycle ahead of the request, so the core can register its decode.
   // The request is held for exactly one cfg cycle, which the core turns into a pulse of one core
   // cycle, and the response is ready at the end of that cfg cycle.
   always_ff @(posedge clk_cfg) begin
     if (!rst_n) begin
-      request_next <= 1'b0;
-      request <= 1'b0;
+      request_next_q <= 1'b0;
+      request_q <= 1'b0;
       request_write <= 1'b0;
       aw_full_q <= 1'b0;
       w_full_q <= 1'b0;
@@ -111,8 +132,8 @@ module cfg_interface
       cfg_bresp <= RESP_OKAY;
       cfg_rresp <= RESP_OKAY;
     end else begin
-      request_next <= start_write | start_read;
-      request <= request_next;
+      request_next_q <= start_write | start_read;
+      request_q <= request_next_q;
       if (start_write || start_read) begin
         request_write <= start_write;
       end

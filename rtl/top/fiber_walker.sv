@@ -414,6 +414,7 @@ module fiber_walker
   cfg_interface u_cfg (
     .clk_cfg         (clk_cfg),
     .rst_n           (rst_cfg_sync_n),
+    .core_rst_n      (rst_core_sync_n),
     .scan_en         (scan_en),
     .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),
