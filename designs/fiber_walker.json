@@ -1,0 +1,112 @@
+{
+  "top": "fiber_walker",
+  "files": [
+    "rtl/common/fw_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/cache_bank_ram.sv",
+    "rtl/common/seg_buffer_ram.sv",
+    "rtl/common/pos_stack_ram.sv",
+    "rtl/lane/gallop_search.sv",
+    "rtl/lane/intersect_core.sv",
+    "rtl/lane/level_sequencer.sv",
+    "rtl/lane/lookahead_window.sv",
+    "rtl/lane/segment_buffer.sv",
+    "rtl/lane/tuple_emitter.sv",
+    "rtl/lane/walker_lane.sv",
+    "rtl/top/cache_refill.sv",
+    "rtl/top/cache_tags.sv",
+    "rtl/top/cfg_interface.sv",
+    "rtl/top/core_registers.sv",
+    "rtl/top/counter_bank.sv",
+    "rtl/top/fiber_cache.sv",
+    "rtl/top/fiber_walker.sv",
+    "rtl/top/noc_stage.sv",
+    "rtl/top/read_crossbar.sv",
+    "rtl/top/read_stream.sv",
+    "rtl/top/run_address.sv",
+    "rtl/top/slot_fifo.sv",
+    "rtl/top/task_dispatch.sv",
+    "rtl/top/tuple_merge.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    },
+    {
+      "port": "clk_noc",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fiber_walker_tb",
+    "files": [
+      "tb/top/axi_read_memory.sv",
+      "tb/top/noc_traffic.sv",
+      "tb/top/fiber_walker_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=r2",
+      "+test=r3",
+      "+test=r4",
+      "+test=r5",
+      "+test=r6",
+      "+test=r7",
+      "+test=invalidate",
+      "+test=cfg_core_reset",
+      "+test=read_error",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/walker_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "walker_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/fiber_walker.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_steps_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,65 @@
+`timescale 1ns / 1ps
+
+module noc_traffic (
+  input  logic         clk,
+  output logic         in_valid,
+  output logic [511:0] in_data,
+  input  logic         out_valid,
+  input  logic [511:0] out_data
+);
+
+  bit          enable = 1;
+  int unsigned rng_state = 32'h9e37_79b9;
+  int          errors = 0;
+  longint      cycle = 0;
+  longint      flits_in = 0;
+  longint      flits_out = 0;
+
+  // inputs sampled at the last two edges
+  logic         valid_1 = 1'b0;
+  logic         valid_2 = 1'b0;
+  logic [511:0] data_1 = '0;
+  logic [511:0] data_2 = '0;
+
+  initial begin
+    in_valid = 1'b0;
+    in_data = '0;
+  end
+
+  function automatic int unsigned next_random();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL %0t noc: %s", $realtime, message);
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // output repeats the input two edges later
+    if (cycle > 2) begin
+      if (out_valid !== valid_2) fail($sformatf("noc_out_valid %b, expected %b", out_valid, valid_2));
+      else if (valid_2 && out_data !== data_2) fail("noc_out_data differs from the flit sent two cycles earlier");
+      if (out_valid === 1'b1) flits_out++;
+    end
+    if (in_valid) flits_in++;
+    valid_2 = valid_1;
+    data_2 = data_1;
+    valid_1 = in_valid;
+    data_1 = in_data;
+
+    // next flit
+    if (enable && next_random() % 4 != 0) begin
+      in_valid <= 1'b1;
+      for (int word = 0; word < 16; word++) in_data[32*word +: 32] <= next_random();
+    end else begin
+      in_valid <= 1'b0;
+    end
+  end
+
+endmodule
