@@ -19,67 +19,67 @@ Findings
      - Fibers A = 0, 1, ..., 126 and B = 0, 4, ..., 124 resident with a window depth of 8. A uses four entries every two steps, but its single-port segment buffer gives one entry per cycle, so the lane settles at 0.5 step per cycle while the figure read 1.0.
      - high
      - Fill data enters the window and the buffer together, the window reads ahead whenever the buffer port is free, the specification states the 1/k bound, and every cycle with the operands resident counts, with lost cycles reported by cause.
-     - Lane bench runs on that pair and on A = B over 1,024 entries, with the lost-window count reported.
+     - Lane runs ``+case=starve_r1`` (at most 0.6 step per counted cycle, lost-window count reported) and ``+case=equal_1024``.
    * - R2
      - With identical operands, or union mode at the leaf level, every step emits, so four lanes offer four tuples per cycle to a port that carries two, and the block retires 2.0 steps per cycle.
      - high
      - Emitter stalls count against the figure, the specification states the bound, and the sustained workload matches on at most half of its steps.
-     - Top bench run with every step matching, measuring steps and tuples per cycle, with an assertion that no beat carries more than two slots.
+     - Top run ``+test=r2``, every step matching, with steps and tuples per cycle and an assertion that no beat carries more than two slots.
    * - R3
      - Tasks on two lanes interleave their tuples on the stream with nothing to tell them apart, and a task with no match leaves no trace.
      - high
      - Every slot carries a valid bit, the task tag and an end-of-task flag, and every task ends with one end-only slot.
-     - Top bench run with four concurrent tasks sharing operand 0, one without a match, checked per tag with ascending coordinates.
+     - Top run ``+test=r3``, four concurrent tasks sharing operand 0, one without a match, checked per tag with ascending coordinates.
    * - R4
      - A reset asserted 300 ps before an edge leaves ``task_tready`` high from its flop, so a beat is taken by logic that is reset at the same edge.
      - high
      - Each reset port enters a two-stage synchronizer, and every handshake at the ports is qualified by the same registered reset.
-     - Top bench run asserting each reset at eight phases with valid held high, with a scoreboard of accepted beats.
+     - Top run ``+test=r4``, each reset asserted at eight phases with valid held high, with a scoreboard of accepted beats.
    * - R5
      - A core reset between the two beats of a descriptor lets the next beat be taken as a first beat, so every later descriptor is misframed.
      - high
      - ``task_tlast`` marks the second beat, and a second beat with no first beat pending is dropped and counted.
-     - Top bench run with a reset between the beats, followed by three tasks checked against the reference model.
+     - Top run ``+test=r5``, a core reset between the beats, then three tasks checked against the reference model.
    * - R6
      - A one-cycle core event sampled on ``clk_cfg`` is seen only half of the time, so counters read half the count and a done event can be lost.
      - medium
      - Counters, sticky status and the interrupt source stay on ``clk_core`` and are read as levels, and each register write acts as one core-cycle pulse.
-     - Top bench run with events on consecutive core cycles, counters and ``cfg_irq`` compared with the model.
+     - Top run ``+test=r6``, events on consecutive core cycles, counters and ``cfg_irq`` compared with the model.
    * - R7
      - A cfg reset alone mid-walk zeroes the level base addresses, and the next refill reads the wrong memory.
      - medium
      - Configuration and status are held on ``clk_core``, and a cfg reset clears only the AXI4-Lite interface.
-     - Top bench run pulsing ``rst_cfg_n`` mid-walk, with an assertion that every read address lies inside the programmed arrays.
+     - Top run ``+test=r7``, ``rst_cfg_n`` pulsed mid-walk, with an assertion that every read address lies inside the programmed arrays.
    * - R8
      - A NoC reset held for ten cycles under full traffic drops ten flits on a link with no ready.
      - medium
      - The pass-through has no reset and no reset port, and its stages flush within two cycles of ``noc_in_valid`` low.
-     - Top bench run with NoC traffic through core and cfg resets, counting flits in and out.
+     - The NoC checker of every top run, which compares ``noc_out_`` with the flit sent two cycles earlier in every cycle and counts flits, through the core and cfg resets of ``+test=r4``.
    * - R9
      - For an inner fiber [1000, 1200) a match at 1127 needs the end position of entry 1126, which the second run does not hold.
      - medium
      - Every run holds the entry before its first one, so a run walks at most 127 entries.
-     - Lane bench cases with inner fibers of 127, 128, 129 and 255 entries and a match on the first entry of each run.
+     - Lane run ``+case=run_boundary``, inner fibers of 127, 128, 129 and 255 entries with a match on the first entry of each run.
    * - R10
      - Rows shorter than 14 um in the channels and side margins get no taps, and the NoC stage flops placed there break the 30 um tap rule.
      - medium
      - The floorplan script places a tap in every short row segment.
-     - ``signoff run --early`` on the placed top DEF, and the floorplan check.
+     - ``make check-top`` (the floorplan check of the placed top, taps in every short row) and ``signoff run --early`` on the placed top DEF. CI runs the early check on the top's synthesized netlist only, where taps are not judged.
    * - R11
      - The window depth was to be set from synthesized cells, while the estimates are placed cells, with about 2,800 hold buffers on the SRAM inputs of a lane.
      - low
      - Cells are counted at the first synthesis and at the first placement with repair, and ``WINDOW_DEPTH`` is set from the placed count.
-     - The runs record of the first synthesis and placement.
+     - The run record "Window depth and lane outline".
    * - S1
      - Software reuses an operand buffer at the same address for new data. The tags still match, so the next task walks the old coordinates and emits wrong tuples with no error.
      - high
      - A register command INVALIDATE drains outstanding refills, clears every tag and reports done. Its order against walks and refills is part of the fiber cache protocol and of its model.
-     - Top bench run that rewrites memory, invalidates and expects the new result, and the protocol model.
+     - Top run ``+test=invalidate`` and ``make model``, whose message model found a starvation of a stream under repeated invalidation (fixed in the fiber cache protocol).
    * - S2
      - A core reset alone while an AXI4-Lite read waits with ``cfg_rready`` low would withdraw ``cfg_rvalid`` or leave the manager waiting.
      - medium
      - Accesses in flight at a core reset complete once with SLVERR, and the interface never withdraws a raised valid.
-     - Top bench run with a core reset during a held read response.
+     - Top run ``+test=cfg_core_reset``, twelve reads held by ``cfg_rready`` low across a core reset, and accesses during the reset.
    * - S3
      - The top's drop analysis would count only the cache banks and its own cells, leaving out the current of the four lanes drawn through its straps.
      - medium
@@ -89,9 +89,9 @@ Findings
      - Steps made through the fill bypass while a run is still arriving were counted, while their cycles were not, so the R1 pair could read above 1.0.
      - high
      - Only steps made in counted cycles count (``LANE_STEPS``).
-     - Lane bench R1 pair, expected near 0.5 step per counted cycle.
+     - Lane run ``+case=starve_r1``, which fails above 0.6 step per counted cycle.
    * - S5
      - An end-only slot could be read as a last tuple or skipped as an empty slot, depending on the reducer.
      - medium
      - An end-only slot has slot valid 1, end of task 1 and presence mask 0, and every tuple has a nonzero mask.
-     - Both benches check the end-only slot of every task.
+     - Both testbenches check the end-only slot of every task.
