@@ -86,7 +86,7 @@ The registers are read and written over AXI4-Lite on ``clk_cfg``. The register s
 Offset                Name              Access  Function
 ====================  ================  ======  ============================================================================================
 0x000                 ID                RO      0x4657_0100
-0x008                 COMMAND           WO      bit 0 INVALIDATE, bit 1 CLEAR_COUNTERS, reads 0
+0x008                 COMMAND           WO      bit 0 INVALIDATE, bit 1 CLEAR_COUNTERS (every counter from 0x018 on), reads 0
 0x00C                 STATUS            RO      bit 0 BUSY, bit 1 INVALIDATING
 0x010                 IRQ_STATUS        RW1C    bit 0 TASK_DONE, bit 1 RESERVED_TASK, bit 2 READ_ERROR, bit 3 INVALIDATE_DONE, bit 4 FRAMING
 0x014                 IRQ_ENABLE        RW      the same bits as IRQ_STATUS
@@ -97,7 +97,7 @@ Offset                Name              Access  Function
 0x028                 CACHE_LOOKUPS     RO      tag lookups
 0x02C                 BEATS_DROPPED     RO      descriptor beats discarded by framing
 0x100 + 0x48 s + 8 l  LEVEL_BASE_LO     RW      bits 31:3 of the base of slot ``s`` level ``l``, bits 2:0 read 0
-0x104 + 0x48 s + 8 l  LEVEL_BASE_HI     RW      bits 7:0 are address bits 39:32
+0x104 + 0x48 s + 8 l  LEVEL_BASE_HI     RW      bits 7:0 are address bits 39:32, bits 31:8 read 0
 0x400 + 0x20 n        LANE_STEPS        RO      steps of lane ``n`` made in counted cycles
 0x404 + 0x20 n        LANE_COUNTED      RO      counted cycles of lane ``n``
 0x408 + 0x20 n        LANE_LOST_WINDOW  RO      counted cycles lost to an empty window
@@ -141,7 +141,7 @@ rst_cfg_n   Clears the AXI4-Lite interface only. An access in flight is dropped 
 
 Each reset port is active low and is sampled by a two-stage synchronizer in its own domain, so the internal reset asserts and releases on a clock edge, two edges after the port. Every ready and valid at a port is qualified by the synchronized reset, so a port closes in the cycle in which the logic behind it enters reset. The first cycle after the internal reset ends accepts transfers normally.
 
-A core reset while an AXI4-Lite access is being served completes that access once, with SLVERR, and a read returns 0. The AXI4-Lite interface never withdraws a response that it has raised.
+An access whose address is taken while the core is in reset never reaches the core registers, even when the reset ends before the access's turn, and completes with SLVERR (a read returns 0). A core reset while an access is being served completes that access once, with SLVERR, and a read returns 0. The AXI4-Lite interface never withdraws a response that it has raised.
 
 Lane ports (``walker_lane``)
 ----------------------------

@@ -123,6 +123,25 @@ module axi_read_memory (
     return eligible[next_random() % eligible.size()];
   endfunction
 
+  // the manager's outputs as they stand half a cycle before each edge
+  logic        arvalid_s = 1'b0;
+  logic [1:0]  arid_s = '0;
+  logic [39:0] araddr_s = '0;
+  logic [7:0]  arlen_s = '0;
+  logic [2:0]  arsize_s = '0;
+  logic [1:0]  arburst_s = '0;
+  logic        rready_s = 1'b0;
+
+  always @(negedge clk) begin
+    arvalid_s = arvalid;
+    arid_s = arid;
+    araddr_s = araddr;
+    arlen_s = arlen;
+    arsize_s = arsize;
+    arburst_s = arburst;
+    rready_s = rready;
+  end
+
   always @(posedge clk) begin
     int id;
     int count;
@@ -135,16 +154,16 @@ module axi_read_memory (
 
     // manager rules on the address channel
     if (judge && !manager_in_reset && prev_arvalid && !prev_arready) begin
-      if (arvalid !== 1'b1) fail("mem_arvalid withdrawn before mem_arready");
-      else if (arid !== prev_arid || araddr !== prev_araddr || arlen !== prev_arlen)
+      if (arvalid_s !== 1'b1) fail("mem_arvalid withdrawn before mem_arready");
+      else if (arid_s !== prev_arid || araddr_s !== prev_araddr || arlen_s !== prev_arlen)
         fail("read address changed while waiting for mem_arready");
     end
-    if (judge && !manager_in_reset && $isunknown(arvalid)) fail("mem_arvalid unknown");
-    prev_arvalid = arvalid;
+    if (judge && !manager_in_reset && $isunknown(arvalid_s)) fail("mem_arvalid unknown");
+    prev_arvalid = arvalid_s;
     prev_arready = arready;
-    prev_arid = arid;
-    prev_araddr = araddr;
-    prev_arlen = arlen;
+    prev_arid = arid_s;
+    prev_araddr = araddr_s;
+    prev_arlen = arlen_s;
 
     if (!rst_n) begin
       for (int index = 0; index < 4; index++) busy[index] = 0;
@@ -155,31 +174,31 @@ module axi_read_memory (
       arready_q <= 1'b0;
     end else begin
       // address handshake
-      if (arvalid === 1'b1 && arready) begin
+      if (arvalid_s === 1'b1 && arready) begin
         count = outstanding();
-        if (arlen !== 8'd15) fail($sformatf("arlen %0d, expected 15", arlen));
-        if (arsize !== 3'd5) fail($sformatf("arsize %0d, expected 5", arsize));
-        if (arburst !== 2'b01) fail($sformatf("arburst %0d, expected INCR", arburst));
-        if (araddr[8:0] !== 9'd0) fail($sformatf("araddr %h not aligned to 512 bytes", araddr));
-        if (!line_in_image(araddr)) fail($sformatf("read of line %h outside the image %h + %0d words", araddr, image_base, image_words));
+        if (arlen_s !== 8'd15) fail($sformatf("mem_arlen %0d, expected 15", arlen_s));
+        if (arsize_s !== 3'd5) fail($sformatf("mem_arsize %0d, expected 5", arsize_s));
+        if (arburst_s !== 2'b01) fail($sformatf("mem_arburst %0d, expected INCR", arburst_s));
+        if (araddr_s[8:0] !== 9'd0) fail($sformatf("mem_araddr %h not aligned to 512 bytes", araddr_s));
+        if (!line_in_image(araddr_s)) fail($sformatf("read of line %h outside the image %h + %0d words", araddr_s, image_base, image_words));
         if (count >= 4) fail("a fifth read outstanding");
-        if (busy[arid]) fail($sformatf("arid %0d reused while outstanding", arid));
+        if (busy[arid_s]) fail($sformatf("mem_arid %0d reused while outstanding", arid_s));
         for (int other = 0; other < 4; other++) begin
-          if (busy[other] && line_addr[other] == {araddr[39:9], 9'd0}) fail($sformatf("line %h requested again while its read is outstanding", araddr));
+          if (busy[other] && line_addr[other] == {araddr_s[39:9], 9'd0}) fail($sformatf("line %h requested again while its read is outstanding", araddr_s));
         end
-        busy[arid] = 1;
-        line_addr[arid] = {araddr[39:9], 9'd0};
-        beats_sent[arid] = 0;
-        ready_at[arid] = cycle + (random_mode ? 2 + next_random() % 40 : 6);
-        inject[arid] = reads_total == error_read;
-        order.push_back(int'(arid));
+        busy[arid_s] = 1;
+        line_addr[arid_s] = {araddr_s[39:9], 9'd0};
+        beats_sent[arid_s] = 0;
+        ready_at[arid_s] = cycle + (random_mode ? 2 + next_random() % 40 : 6);
+        inject[arid_s] = reads_total == error_read;
+        order.push_back(int'(arid_s));
         reads_total++;
         reads_since_reset++;
         if (count + 1 > max_outstanding) max_outstanding = count + 1;
       end
 
       // data handshake
-      if (rvalid_q && rready === 1'b1) begin
+      if (rvalid_q && rready_s === 1'b1) begin
         id = int'(rid);
         beats_sent[id]++;
         if (rresp != 2'b00) error_beats++;
@@ -197,7 +216,7 @@ module axi_read_memory (
       end
 
       // next beat
-      if (!rvalid_q || rready === 1'b1) begin
+      if (!rvalid_q || rready_s === 1'b1) begin
         id = pick_id();
         if (id >= 0) begin
           logic [39:0] address;

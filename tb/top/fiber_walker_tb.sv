@@ -134,6 +134,8 @@ module fiber_walker_tb;
   int     task_count = 0;
   int     slot_count = 0;
   int     tag_owner [256];
+  int     reserved_first = 0;
+  int     reserved_total = 0;
 
   // case in use
   logic [63:0] meta [8];
@@ -313,6 +315,42 @@ module fiber_walker_tb;
     return depth == 0 || depth > 8 || beat[11:8] == 4'd0;
   endfunction
 
+  // Outputs are copied half a core cycle before each edge and the monitors judge the copies, because a
+  // monitor that reads a port at the edge can see the value after the edge in Verilator.
+  logic         task_tready_s = 1'b0;
+  logic         tuple_tvalid_s = 1'b0;
+  logic [383:0] tuple_tdata_s = '0;
+  logic         mem_arvalid_s = 1'b0;
+  logic         mem_rready_s = 1'b0;
+  logic         mem_rvalid_s = 1'b0;
+  logic [1:0]   mem_rresp_s = '0;
+  logic         cfg_awready_s = 1'b0;
+  logic         cfg_wready_s = 1'b0;
+  logic         cfg_bvalid_s = 1'b0;
+  logic [1:0]   cfg_bresp_s = '0;
+  logic         cfg_arready_s = 1'b0;
+  logic         cfg_rvalid_s = 1'b0;
+  logic [31:0]  cfg_rdata_s = '0;
+  logic [1:0]   cfg_rresp_s = '0;
+
+  always @(negedge clk_core) begin
+    task_tready_s = task_tready;
+    tuple_tvalid_s = tuple_tvalid;
+    tuple_tdata_s = tuple_tdata;
+    mem_arvalid_s = mem_arvalid;
+    mem_rready_s = mem_rready;
+    mem_rvalid_s = mem_rvalid;
+    mem_rresp_s = mem_rresp;
+    cfg_awready_s = cfg_awready;
+    cfg_wready_s = cfg_wready;
+    cfg_bvalid_s = cfg_bvalid;
+    cfg_bresp_s = cfg_bresp;
+    cfg_arready_s = cfg_arready;
+    cfg_rvalid_s = cfg_rvalid;
+    cfg_rdata_s = cfg_rdata;
+    cfg_rresp_s = cfg_rresp;
+  end
+
   // core edge monitor: the reset model, task framing, the tuple scoreboard and the port rules
   logic         prev_tuple_tvalid = 1'b0;
   logic         prev_tuple_tready = 1'b0;
@@ -449,28 +487,28 @@ module fiber_walker_tb;
     core_sync_edges++;
 
     if (core_judge && core_in_reset) begin
-      if (task_tvalid && task_tready === 1'b1) begin
+      if (task_tvalid && task_tready_s === 1'b1) begin
         task_beats_taken++;
         fail("task beat taken while the core reset is active");
       end
-      if (tuple_tvalid !== 1'b0) fail("tuple_tvalid not low while the core reset is active");
-      if (mem_arvalid !== 1'b0) fail("mem_arvalid not low while the core reset is active");
-      if (mem_rready !== 1'b0) fail("mem_rready not low while the core reset is active");
+      if (tuple_tvalid_s !== 1'b0) fail("tuple_tvalid not low while the core reset is active");
+      if (mem_arvalid_s !== 1'b0) fail("mem_arvalid not low while the core reset is active");
+      if (mem_rready_s !== 1'b0) fail("mem_rready not low while the core reset is active");
       core_reset_acts();
     end
 
     if (core_judge && !core_in_reset) begin
-      if (mem_rready !== 1'b1) fail("mem_rready not high out of reset");
-      if (mem_rvalid && mem_rready === 1'b1 && mem_rresp != OKAY) irq_model[IRQ_READ_ERROR] = 1'b1;
+      if (mem_rready_s !== 1'b1) fail("mem_rready not high out of reset");
+      if (mem_rvalid_s && mem_rready_s === 1'b1 && mem_rresp_s != OKAY) irq_model[IRQ_READ_ERROR] = 1'b1;
       if (core_cycle == core_reset_end_cycle && task_tvalid) begin
         first_cycle_beats++;
-        if (task_tready !== 1'b1) fail("task beat not taken in the first cycle after the core reset");
+        if (task_tready_s !== 1'b1) fail("task beat not taken in the first cycle after the core reset");
       end
-      if ($isunknown(task_tready)) fail("task_tready unknown");
-      if ($isunknown(tuple_tvalid)) fail("tuple_tvalid unknown");
+      if ($isunknown(task_tready_s)) fail("task_tready unknown");
+      if ($isunknown(tuple_tvalid_s)) fail("tuple_tvalid unknown");
 
       // task port
-      if (task_tvalid && task_tready === 1'b1) begin
+      if (task_tvalid && task_tready_s === 1'b1) begin
         task_beats_taken++;
         if (trace) $display("%0t task beat %h last %b", $realtime, task_tdata, task_tlast);
         take_task_beat(task_tdata, task_tlast);
@@ -478,23 +516,23 @@ module fiber_walker_tb;
 
       // tuple stream rules
       if (prev_tuple_tvalid && !prev_tuple_tready) begin
-        if (tuple_tvalid !== 1'b1) fail("tuple_tvalid withdrawn before tuple_tready");
-        else if (tuple_tdata !== prev_tuple_tdata) fail("tuple_tdata changed while waiting for tuple_tready");
+        if (tuple_tvalid_s !== 1'b1) fail("tuple_tvalid withdrawn before tuple_tready");
+        else if (tuple_tdata_s !== prev_tuple_tdata) fail("tuple_tdata changed while waiting for tuple_tready");
       end
 
       // tuple port
-      if (tuple_tvalid === 1'b1 && tuple_tready) begin
-        if (trace) $display("%0t tuple beat %h", $realtime, tuple_tdata);
+      if (tuple_tvalid_s === 1'b1 && tuple_tready) begin
+        if (trace) $display("%0t tuple beat %h", $realtime, tuple_tdata_s);
         tuples = 0;
-        if (tuple_tdata[164] !== 1'b1) fail($sformatf("beat without a valid slot 0: %h", tuple_tdata));
-        if (tuple_tdata[192 + 164] === 1'b1 && tuple_tdata[164] !== 1'b1) fail("slot 1 valid while slot 0 is not");
-        if (tuple_tdata[164] === 1'b1) begin
-          take_slot(tuple_tdata[191:0], 0);
-          tuples += tuple_tdata[163:160] != 4'd0;
+        if (tuple_tdata_s[164] !== 1'b1) fail($sformatf("beat without a valid slot 0: %h", tuple_tdata_s));
+        if (tuple_tdata_s[192 + 164] === 1'b1 && tuple_tdata_s[164] !== 1'b1) fail("slot 1 valid while slot 0 is not");
+        if (tuple_tdata_s[164] === 1'b1) begin
+          take_slot(tuple_tdata_s[191:0], 0);
+          tuples += tuple_tdata_s[163:160] != 4'd0;
         end
-        if (tuple_tdata[192 + 164] === 1'b1) begin
-          take_slot(tuple_tdata[383:192], 1);
-          tuples += tuple_tdata[192 + 160 +: 4] != 4'd0;
+        if (tuple_tdata_s[192 + 164] === 1'b1) begin
+          take_slot(tuple_tdata_s[383:192], 1);
+          tuples += tuple_tdata_s[192 + 160 +: 4] != 4'd0;
         end
         if (tuples > 2) fail("a beat carries more than two tuples");
         if (tuples > max_tuples_per_beat) max_tuples_per_beat = tuples;
@@ -505,9 +543,9 @@ module fiber_walker_tb;
         slots_in_window += tuples;
       end
     end
-    prev_tuple_tvalid = core_judge && !core_in_reset && tuple_tvalid === 1'b1;
+    prev_tuple_tvalid = core_judge && !core_in_reset && tuple_tvalid_s === 1'b1;
     prev_tuple_tready = tuple_tready;
-    prev_tuple_tdata = tuple_tdata;
+    prev_tuple_tdata = tuple_tdata_s;
     log_done[core_cycle % LOG_DEPTH] = raw_done;
     log_tuples[core_cycle % LOG_DEPTH] = raw_tuples;
 
@@ -557,11 +595,11 @@ module fiber_walker_tb;
     cfg_sync_edges++;
 
     if (cfg_judge && cfg_in_reset) begin
-      if (cfg_arvalid && cfg_arready === 1'b1) fail("cfg read address taken while the cfg reset is active");
-      if (cfg_awvalid && cfg_awready === 1'b1) fail("cfg write address taken while the cfg reset is active");
-      if (cfg_wvalid && cfg_wready === 1'b1) fail("cfg write data taken while the cfg reset is active");
-      if (cfg_bvalid !== 1'b0) fail("cfg_bvalid not low while the cfg reset is active");
-      if (cfg_rvalid !== 1'b0) fail("cfg_rvalid not low while the cfg reset is active");
+      if (cfg_arvalid && cfg_arready_s === 1'b1) fail("cfg read address taken while the cfg reset is active");
+      if (cfg_awvalid && cfg_awready_s === 1'b1) fail("cfg write address taken while the cfg reset is active");
+      if (cfg_wvalid && cfg_wready_s === 1'b1) fail("cfg write data taken while the cfg reset is active");
+      if (cfg_bvalid_s !== 1'b0) fail("cfg_bvalid not low while the cfg reset is active");
+      if (cfg_rvalid_s !== 1'b0) fail("cfg_rvalid not low while the cfg reset is active");
       reads_open = 0;
       writes_addr_open = 0;
       writes_data_open = 0;
@@ -570,48 +608,48 @@ module fiber_walker_tb;
     if (cfg_judge && !cfg_in_reset) begin
       if (cfg_cycle == cfg_reset_end_cycle && cfg_arvalid && !cfg_awvalid) begin
         first_cycle_reads++;
-        if (cfg_arready !== 1'b1) fail("cfg read address not taken in the first cycle after the cfg reset");
+        if (cfg_arready_s !== 1'b1) fail("cfg read address not taken in the first cycle after the cfg reset");
       end
-      if (cfg_cycle == cfg_reset_end_cycle && cfg_awvalid && cfg_wvalid && !(cfg_awready === 1'b1 && cfg_wready === 1'b1))
+      if (cfg_cycle == cfg_reset_end_cycle && cfg_awvalid && cfg_wvalid && !(cfg_awready_s === 1'b1 && cfg_wready_s === 1'b1))
         fail("cfg write not taken in the first cycle after the cfg reset");
-      if ($isunknown({cfg_arready, cfg_awready, cfg_wready, cfg_bvalid, cfg_rvalid})) fail("cfg handshake signal unknown");
-      if (prev_bvalid && !prev_bready && (cfg_bvalid !== 1'b1 || cfg_bresp !== prev_bresp))
+      if ($isunknown({cfg_arready_s, cfg_awready_s, cfg_wready_s, cfg_bvalid_s, cfg_rvalid_s})) fail("cfg handshake signal unknown");
+      if (prev_bvalid && !prev_bready && (cfg_bvalid_s !== 1'b1 || cfg_bresp_s !== prev_bresp))
         fail("cfg write response withdrawn or changed before cfg_bready");
-      if (prev_rvalid && !prev_rready && (cfg_rvalid !== 1'b1 || cfg_rresp !== prev_rresp || cfg_rdata !== prev_rdata))
+      if (prev_rvalid && !prev_rready && (cfg_rvalid_s !== 1'b1 || cfg_rresp_s !== prev_rresp || cfg_rdata_s !== prev_rdata))
         fail("cfg read response withdrawn or changed before cfg_rready");
-      if (trace && cfg_arvalid && cfg_arready === 1'b1) $display("%0t cfg read address %h", $realtime, cfg_araddr);
-      if (trace && cfg_rvalid === 1'b1 && cfg_rready) $display("%0t cfg read data %h response %b", $realtime, cfg_rdata, cfg_rresp);
-      if (trace && cfg_awvalid && cfg_awready === 1'b1) $display("%0t cfg write address %h", $realtime, cfg_awaddr);
-      if (trace && cfg_wvalid && cfg_wready === 1'b1) $display("%0t cfg write data %h", $realtime, cfg_wdata);
-      if (trace && cfg_bvalid === 1'b1 && cfg_bready) $display("%0t cfg write response %b", $realtime, cfg_bresp);
+      if (trace && cfg_arvalid && cfg_arready_s === 1'b1) $display("%0t cfg read address %h", $realtime, cfg_araddr);
+      if (trace && cfg_rvalid_s === 1'b1 && cfg_rready) $display("%0t cfg read data %h response %b", $realtime, cfg_rdata_s, cfg_rresp_s);
+      if (trace && cfg_awvalid && cfg_awready_s === 1'b1) $display("%0t cfg write address %h", $realtime, cfg_awaddr);
+      if (trace && cfg_wvalid && cfg_wready_s === 1'b1) $display("%0t cfg write data %h", $realtime, cfg_wdata);
+      if (trace && cfg_bvalid_s === 1'b1 && cfg_bready) $display("%0t cfg write response %b", $realtime, cfg_bresp_s);
 
       // the core monitor may or may not have run at this edge yet
-      if (cfg_arvalid && cfg_arready === 1'b1) begin
+      if (cfg_arvalid && cfg_arready_s === 1'b1) begin
         cfg_ar_taken++;
         reads_open++;
         last_cfg_ar_handshake = cfg_cycle;
         cfg_ar_time = $realtime;
         cfg_ar_in_core_reset = core_monitor_time == $realtime ? core_in_reset : core_sync_edges < 2 || !core_sync2;
       end
-      if (cfg_awvalid && cfg_awready === 1'b1) begin
+      if (cfg_awvalid && cfg_awready_s === 1'b1) begin
         cfg_aw_taken++;
         writes_addr_open++;
       end
-      if (cfg_wvalid && cfg_wready === 1'b1) begin
+      if (cfg_wvalid && cfg_wready_s === 1'b1) begin
         cfg_w_taken++;
         writes_data_open++;
         last_cfg_w_edge = core_cycle;
       end
-      if (cfg_rvalid === 1'b1 && cfg_rready) begin
+      if (cfg_rvalid_s === 1'b1 && cfg_rready) begin
         cfg_r_taken++;
-        cfg_r_data = cfg_rdata;
-        cfg_r_resp = cfg_rresp;
+        cfg_r_data = cfg_rdata_s;
+        cfg_r_resp = cfg_rresp_s;
         if (reads_open == 0) fail("cfg read response without an open read");
         else reads_open--;
       end
-      if (cfg_bvalid === 1'b1 && cfg_bready) begin
+      if (cfg_bvalid_s === 1'b1 && cfg_bready) begin
         cfg_b_taken++;
-        cfg_b_resp = cfg_bresp;
+        cfg_b_resp = cfg_bresp_s;
         last_cfg_b_edge = core_cycle;
         if (writes_addr_open == 0 || writes_data_open == 0) fail("cfg write response without an open write");
         else begin
@@ -620,13 +658,13 @@ module fiber_walker_tb;
         end
       end
     end
-    prev_bvalid = cfg_judge && !cfg_in_reset && cfg_bvalid === 1'b1;
+    prev_bvalid = cfg_judge && !cfg_in_reset && cfg_bvalid_s === 1'b1;
     prev_bready = cfg_bready;
-    prev_bresp = cfg_bresp;
-    prev_rvalid = cfg_judge && !cfg_in_reset && cfg_rvalid === 1'b1;
+    prev_bresp = cfg_bresp_s;
+    prev_rvalid = cfg_judge && !cfg_in_reset && cfg_rvalid_s === 1'b1;
     prev_rready = cfg_rready;
-    prev_rresp = cfg_rresp;
-    prev_rdata = cfg_rdata;
+    prev_rresp = cfg_rresp_s;
+    prev_rdata = cfg_rdata_s;
   end
 
   // AXI4-Lite manager
@@ -1378,9 +1416,6 @@ module fiber_walker_tb;
   bit traffic_run = 0;
   bit traffic_reserved_only = 0;
   bit traffic_in_reserved = 0;
-  int reserved_first = 0;
-  int reserved_total = 0;
-
   task automatic make_reserved_tasks(int count, int first_tag);
     reserved_first = task_count;
     reserved_total = count;

@@ -38,14 +38,23 @@ module noc_traffic (
     if (errors <= 20) $display("BENCH FAIL %0t noc: %s", $realtime, message);
   endtask
 
+  // the outputs as they stand half a cycle before each edge
+  logic         out_valid_s = 1'b0;
+  logic [511:0] out_data_s = '0;
+
+  always @(negedge clk) begin
+    out_valid_s = out_valid;
+    out_data_s = out_data;
+  end
+
   always @(posedge clk) begin
     cycle++;
 
     // output repeats the input two edges later
     if (cycle > 2) begin
-      if (out_valid !== valid_2) fail($sformatf("noc_out_valid %b, expected %b", out_valid, valid_2));
-      else if (valid_2 && out_data !== data_2) fail("noc_out_data differs from the flit sent two cycles earlier");
-      if (out_valid === 1'b1) flits_out++;
+      if (out_valid_s !== valid_2) fail($sformatf("noc_out_valid %b, expected %b", out_valid_s, valid_2));
+      else if (valid_2 && out_data_s !== data_2) fail("noc_out_data differs from the flit sent two cycles earlier");
+      if (out_valid_s === 1'b1) flits_out++;
     end
     if (in_valid) flits_in++;
     valid_2 = valid_1;
