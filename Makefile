@@ -129,7 +129,7 @@ ci-signoff-top:
 ci-early-lane: $(LANE_PLACED).odb
 	signoff run signoff/walker_lane.toml --early $(LANE_PLACED).def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane.early
 ci-early-top: $(BUILD)/fiber_walker/synth/fiber_walker.v views
-	signoff run signoff/fiber_walker.toml --early $(BUILD)/fiber_walker/synth/fiber_walker.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/fiber_walker.early
+	signoff run signoff/fiber_walker.toml -D lane_views=$(LANE_VIEWS) --early $(BUILD)/fiber_walker/synth/fiber_walker.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/fiber_walker.early
 
 # the test command that CI calls
 .PHONY: test

@@ -2,6 +2,10 @@ include = "signoff/fiber_walker.limits.toml"
 design = "designs/fiber_walker.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# the routed lane's views; CI, which places only the lane, points this at the placed lane's views
+[vars]
+lane_views = "build/walker_lane/final"
+
 [files]
 synth = "build/fiber_walker/synth/fiber_walker.v"
 def = "build/fiber_walker/final/fiber_walker.def"
@@ -17,9 +21,9 @@ sdc = ["constraints/fiber_walker.shift.sdc"]
 
 [[macro]]
 name = "walker_lane"
-lef = "build/walker_lane/views/walker_lane.lef"
+lef = "$lane_views/walker_lane.lef"
 gds = "build/walker_lane/final/walker_lane.gds"
-lib = { slow = "build/walker_lane/views/walker_lane_ss.lib", typical = "build/walker_lane/views/walker_lane_tt.lib", fast = "build/walker_lane/views/walker_lane_ff.lib" }
+lib = { slow = "$lane_views/walker_lane_ss.lib", typical = "$lane_views/walker_lane_tt.lib", fast = "$lane_views/walker_lane_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -60,3 +64,8 @@ reason = "every read is one aligned 512-byte line, so the burst fields and addre
 what = "unread_input"
 names = ["test_mode"]
 reason = "every reset is synchronous, so test mode needs no bypass in the logic; the pin is held by case analysis in the scan modes"
+
+[[allow]]
+what = "constant_output"
+names = ["tuple_tdata[174]", "tuple_tdata[175]", "tuple_tdata[176]", "tuple_tdata[177]", "tuple_tdata[178]", "tuple_tdata[179]", "tuple_tdata[180]", "tuple_tdata[181]", "tuple_tdata[182]", "tuple_tdata[183]", "tuple_tdata[184]", "tuple_tdata[185]", "tuple_tdata[186]", "tuple_tdata[187]", "tuple_tdata[188]", "tuple_tdata[189]", "tuple_tdata[190]", "tuple_tdata[191]", "tuple_tdata[366]", "tuple_tdata[367]", "tuple_tdata[368]", "tuple_tdata[369]", "tuple_tdata[370]", "tuple_tdata[371]", "tuple_tdata[372]", "tuple_tdata[373]", "tuple_tdata[374]", "tuple_tdata[375]", "tuple_tdata[376]", "tuple_tdata[377]", "tuple_tdata[378]", "tuple_tdata[379]", "tuple_tdata[380]", "tuple_tdata[381]", "tuple_tdata[382]", "tuple_tdata[383]"]
+reason = "bits 191:174 of every slot are zero by the slot format"

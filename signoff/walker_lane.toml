@@ -67,3 +67,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["tuple_data[164]", "tuple_data[174]", "tuple_data[175]", "tuple_data[176]", "tuple_data[177]", "tuple_data[178]", "tuple_data[179]", "tuple_data[180]", "tuple_data[181]", "tuple_data[182]", "tuple_data[183]", "tuple_data[184]", "tuple_data[185]", "tuple_data[186]", "tuple_data[187]", "tuple_data[188]", "tuple_data[189]", "tuple_data[190]", "tuple_data[191]"]
+reason = "every slot that a lane emits is valid, and bits 191:174 of a slot are zero by the slot format"
