@@ -11,13 +11,13 @@ Top level
 ======================  =================  ===============================================
 Item                    Size               Note
 ======================  =================  ===============================================
-Die                     430.92 x 210.60    7,960 sites by 776 rows, 0.54 margin
-Core                    429.84 x 209.52
+Die                     443.88 x 210.60    8,200 sites by 776 rows, 0.54 margin
+Core                    442.80 x 209.52
 South band              37.8 tall          dispatch, merge, registers, reset synchronizers
 Lane row                119.88 tall        four lanes, bottom edge 37.8 above the core
 North band              about 52 tall      cache banks, crossbar, refill
 Channels between lanes  10.0 (at most 12)  NoC stages in two of them
-Side margins            about 9.8          rows with taps only
+Side margins            about 7.7          rows with taps only
 ======================  =================  ===============================================
 
 The four lanes stand in one row in the order of their index from west to east (``u_lane0`` to ``u_lane3``), all in R0, centred on the die. The macro placer puts them on its legal grid, so the three channels come to 9.98 to 10.03 um. Rows in the channels and side margins are cut 2 um away from each lane.
@@ -47,13 +47,13 @@ Lane
 ================  ==============  ================================================
 Item              Size            Note
 ================  ==============  ================================================
-Die               96.12 x 119.88  1,760 sites by 440 rows, 0.54 margin
-Core              95.04 x 118.80  11,291 um2
+Die               99.36 x 119.88  1,820 sites by 440 rows, 0.54 margin
+Core              98.28 x 118.80  11,676 um2
 Macros            3,001 um2       4 x ``fakeram7_128x64``, 1 x ``fakeram7_64x256``
-Core less macros  8,290 um2
+Core less macros  8,675 um2
 ================  ==============  ================================================
 
-The outline is fixed so that the base revision's final standard-cell area (without fill, decap and tap cells) is 50% of the core area less the macros, which is 4,145 um2. ``WINDOW_DEPTH`` is 10, the depth whose lane comes nearest 26,000 placed cells at the first placement with repair (25,008 cells, see the run record "Window depth and lane outline"). At that placement the lane comes to 47.3% (3,924 um2), which leaves about three points for the clock tree, the hold buffers added at the clock tree stage and routing repair. The final revision adds about 8% of logic and then comes to about 54% in the same outline.
+The outline is fixed so that the base revision's final standard-cell area (without fill, decap and tap cells) is 50% of the core area less the macros, which is 4,338 um2. ``WINDOW_DEPTH`` is 10, the depth whose lane comes nearest 26,000 placed cells at the first placement with repair (see the run record "Window depth and lane outline"). The first routed lane, in a core of 1,760 sites, came to 4,291 um2 of cells, 51.8% of its 8,290 um2, because the clock tree and the hold buffers of the clock tree stage added 4.5 points to the 47.3% of the placement. The core was then widened to 1,820 sites, where the same cell area is 49.5%, and the first placement with repair comes to 46.1%. The final revision adds about 8% of logic and then comes to about 54% in the same outline.
 
 Every macro stands flush with a core edge, with its pin side turned to the logic it serves. The position stack (``fakeram7_64x256``, 33.25 x 46.8) is at the south-west corner in MY, facing east into the level sequencer, which sits between it and the task pins. Segment buffers 0 and 1 (``fakeram7_128x64``, 16.72 x 21.6) stand on top of it at the west edge in MY, and segment buffers 2 and 3 at the same height at the east edge in R0, each facing its galloping search unit and lookahead window. The intersect core takes the middle between the two pairs, and the tuple emitter the south-east quarter next to the tuple pins. The macros are abutted in their column, so no row piece between them is shorter than 14 um. Rows are cut 2 um from every macro.
 

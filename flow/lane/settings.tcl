@@ -1,5 +1,5 @@
 # floorplan
-set core_sites 1760
+set core_sites 1820
 set core_rows 440
 set core_margin 0.54
 set signal_layers M2-M5

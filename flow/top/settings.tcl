@@ -1,5 +1,5 @@
 # floorplan
-set core_sites 7960
+set core_sites 8200
 set core_rows 776
 set core_margin 0.54
 set signal_layers M2-M7
