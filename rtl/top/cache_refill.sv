@@ -79,9 +79,13 @@ module cache_refill
   assign oldest = order_q[head_q*MEM_ID_W +: MEM_ID_W];
   assign issue = (queued_q != 3'd0) & ~arvalid_q;
 
+  // written entry by entry, as a variable part-select on the left becomes a
+  // negative-offset select in the netlist that some simulators misread
   always_ff @(posedge clk_core) begin
-    if (allocate) begin
-      order_q[tail_q*MEM_ID_W +: MEM_ID_W] <= allocate_stream;
+    for (int entry = 0; entry < IDS; entry++) begin
+      if (allocate && tail_q == 2'(entry)) begin
+        order_q[entry*MEM_ID_W +: MEM_ID_W] <= allocate_stream;
+      end
     end
   end
 
