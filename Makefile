@@ -125,7 +125,7 @@ SIGNOFF_CI = build/signoff/ci
 ci-signoff-lane:
 	signoff run signoff/walker_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane
 ci-signoff-top:
-	signoff run signoff/fiber_walker.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/fiber_walker
+	signoff run signoff/fiber_walker.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/fiber_walker
 ci-early-lane: $(LANE_PLACED).odb
 	signoff run signoff/walker_lane.toml --early $(LANE_PLACED).def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane.early
 ci-early-top: $(BUILD)/fiber_walker/synth/fiber_walker.v views

@@ -83,7 +83,7 @@
       "+test=invalidate",
       "+test=cfg_core_reset",
       "+test=read_error",
-      "+test=cases +case=random_mixed +case2=reserved +case3=empty +seed=2",
+      "+test=cases +case=random_mixed +case2=reserved +case3=empty +case4=run_boundary +rotate4=2 +seed=2",
       "+test=cases +case=run_boundary +case2=random_deep +case3=random_wide +case4=starve_r1 +seed=3"
     ]
   },

@@ -28,6 +28,9 @@ module axi_read_memory (
 
   // behaviour, set by the testbench
   bit          random_mode = 0;
+  bit          hold = 0;
+  int          latency_low = 2;
+  int          latency_span = 40;
   int          error_read = -1;
   int unsigned rng_state = 32'h1234_5678;
 
@@ -45,6 +48,8 @@ module axi_read_memory (
   int          beats_sent [4];
   longint      ready_at [4];
   bit          inject [4];
+  int          read_number [4];
+  bit          read_finished [int];
   int          order [$];
   int          serving = -1;
 
@@ -111,6 +116,7 @@ module axi_read_memory (
 
   function automatic int pick_id();
     int eligible [$];
+    if (hold) return -1;
     if (!random_mode) begin
       if (serving >= 0) return serving;
       if (order.size() != 0 && ready_at[order[0]] <= cycle) return order[0];
@@ -189,7 +195,8 @@ module axi_read_memory (
         busy[arid_s] = 1;
         line_addr[arid_s] = {araddr_s[39:9], 9'd0};
         beats_sent[arid_s] = 0;
-        ready_at[arid_s] = cycle + (random_mode ? 2 + next_random() % 40 : 6);
+        ready_at[arid_s] = cycle + (random_mode ? latency_low + next_random() % latency_span : 6);
+        read_number[arid_s] = reads_total;
         inject[arid_s] = reads_total == error_read;
         order.push_back(int'(arid_s));
         reads_total++;
@@ -204,6 +211,7 @@ module axi_read_memory (
         if (rresp != 2'b00) error_beats++;
         if (beats_sent[id] == 16) begin
           busy[id] = 0;
+          read_finished[read_number[id]] = 1;
           foreach (order[index]) begin
             if (order[index] == id) begin
               order.delete(index);

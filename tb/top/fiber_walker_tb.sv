@@ -275,7 +275,7 @@ module fiber_walker_tb;
     forever #0.5 clk_noc = ~clk_noc;
   end
 
-  // helpers
+  // common tasks
   function automatic int unsigned next_random();
     rng_state ^= rng_state << 13;
     rng_state ^= rng_state >> 17;
@@ -572,7 +572,10 @@ module fiber_walker_tb;
   bit         cfg_ar_in_core_reset = 0;
   int         first_cycle_reads = 0;
   longint     cfg_aw_taken = 0;
+  bit         cfg_aw_in_core_reset = 0;
+  int         cfg_aw_core_resets = 0;
   longint     cfg_w_taken = 0;
+  int         reads_at_write [$];
   longint     cfg_r_taken = 0;
   longint     cfg_b_taken = 0;
   logic [31:0] cfg_r_data = '0;
@@ -634,11 +637,17 @@ module fiber_walker_tb;
       if (cfg_awvalid && cfg_awready_s === 1'b1) begin
         cfg_aw_taken++;
         writes_addr_open++;
+        cfg_aw_in_core_reset = core_monitor_time == $realtime ? core_in_reset : core_sync_edges < 2 || !core_sync2;
+        cfg_aw_core_resets = core_resets;
       end
       if (cfg_wvalid && cfg_wready_s === 1'b1) begin
         cfg_w_taken++;
         writes_data_open++;
         last_cfg_w_edge = core_cycle;
+        reads_at_write.delete();
+        for (int id = 0; id < 4; id++) begin
+          if (u_memory.busy[id]) reads_at_write.push_back(u_memory.read_number[id]);
+        end
       end
       if (cfg_rvalid_s === 1'b1 && cfg_rready) begin
         cfg_r_taken++;
@@ -723,7 +732,7 @@ module fiber_walker_tb;
   endtask
 
   task automatic cfg_write_bus(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                               output logic [1:0] response, output bit dropped);
+                               output logic [1:0] response, output bit dropped, input bit hold_ready, input int hold_cycles);
     int waited;
     int start_resets;
     longint addresses;
@@ -740,7 +749,7 @@ module fiber_walker_tb;
     cfg_wdata = data;
     cfg_wstrb = strobe;
     cfg_wvalid = 1'b1;
-    cfg_bready = 1'b1;
+    cfg_bready = !hold_ready;
     waited = 0;
     while (cfg_awvalid || cfg_wvalid) begin
       cfg_step();
@@ -764,6 +773,7 @@ module fiber_walker_tb;
     end
     waited = 0;
     while (cfg_b_taken == responses) begin
+      if (hold_ready && waited == hold_cycles) cfg_bready = 1'b1;
       cfg_step();
       waited++;
       if (cfg_resets != start_resets) begin
@@ -771,7 +781,7 @@ module fiber_walker_tb;
         cfg_bready = 1'b0;
         return;
       end
-      if (waited > cfg_wait_limit) begin
+      if (waited > cfg_wait_limit + hold_cycles) begin
         fail($sformatf("cfg write of %h: no response", address));
         dropped = 1;
         cfg_bready = 1'b0;
@@ -798,7 +808,8 @@ module fiber_walker_tb;
 
   initial forever begin
     wait (requests_posted != requests_served);
-    if (request_write) cfg_write_bus(request_address, request_data, request_strobe, reply_response, reply_dropped);
+    if (request_write) cfg_write_bus(request_address, request_data, request_strobe, reply_response, reply_dropped, request_hold,
+                                     request_hold_cycles);
     else cfg_read_bus(request_address, reply_data, reply_response, reply_dropped, request_hold, request_hold_cycles);
     requests_served++;
   end
@@ -820,13 +831,16 @@ module fiber_walker_tb;
   endtask
 
   task automatic cfg_write_status(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                                  output logic [1:0] response, output bit dropped);
+                                  output logic [1:0] response, output bit dropped, input bit hold_ready = 0,
+                                  input int hold_cycles = 0);
     wait (!cfg_owned);
     cfg_owned = 1;
     request_write = 1;
     request_address = address;
     request_data = data;
     request_strobe = strobe;
+    request_hold = hold_ready;
+    request_hold_cycles = hold_cycles;
     requests_posted++;
     wait (requests_served == requests_posted);
     response = reply_response;
@@ -892,6 +906,40 @@ module fiber_walker_tb;
     read_data = cfg_r_data;
     read_response = cfg_r_resp;
     write_response = cfg_b_resp;
+    cfg_owned = 0;
+  endtask
+
+  // AW and W offered apart, W first when skew is positive
+  task automatic cfg_write_skewed(input logic [11:0] address, input logic [31:0] data, input int skew, output logic [1:0] response);
+    longint addresses;
+    longint beats;
+    longint responses;
+    int waited;
+    wait (!cfg_owned);
+    cfg_owned = 1;
+    addresses = cfg_aw_taken;
+    beats = cfg_w_taken;
+    responses = cfg_b_taken;
+    cfg_awaddr = address;
+    cfg_wdata = data;
+    cfg_wstrb = 4'hF;
+    cfg_bready = 1'b1;
+    waited = 0;
+    while ((cfg_aw_taken == addresses || cfg_w_taken == beats || cfg_b_taken == responses) && waited < cfg_wait_limit) begin
+      if (waited == 0 && skew >= 0) cfg_wvalid = 1'b1;
+      if (waited == 0 && skew <= 0) cfg_awvalid = 1'b1;
+      if (waited == skew && skew > 0) cfg_awvalid = 1'b1;
+      if (waited == -skew && skew < 0) cfg_wvalid = 1'b1;
+      cfg_step();
+      waited++;
+      if (cfg_aw_taken != addresses) cfg_awvalid = 1'b0;
+      if (cfg_w_taken != beats) cfg_wvalid = 1'b0;
+    end
+    if (waited >= cfg_wait_limit) fail($sformatf("write of %h with AW and W %0d cycles apart: no response", address, skew));
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b0;
+    response = cfg_b_resp;
     cfg_owned = 0;
   endtask
 
@@ -1141,6 +1189,16 @@ module fiber_walker_tb;
     wait_tasks(first, count, limit);
   endtask
 
+  // the tasks sent from another starting point, so that dispatch hands them to other lanes
+  task automatic run_tasks_rotated(int first, int count, int rotation, int limit);
+    for (int index = 0; index < count; index++) begin
+      send_queue.push_back(first + (index + rotation) % count);
+      sends_queued++;
+    end
+    wait (sends_queued == sends_done);
+    wait_tasks(first, count, limit);
+  endtask
+
   // register checks
   task automatic expect_irq_level();
     logic expected;
@@ -1203,7 +1261,9 @@ module fiber_walker_tb;
     logic [31:0] lost_emit;
     real rate;
     longint lost_total [3];
+    longint steps_total;
     lost_total = '{0, 0, 0};
+    steps_total = 0;
     block_rate = 0.0;
     lowest_rate = 1.0e9;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1213,21 +1273,40 @@ module fiber_walker_tb;
       cfg_read(REG_LANE + 12'(32 * lane + 12), lost_probe);
       cfg_read(REG_LANE + 12'(32 * lane + 16), lost_emit);
       rate = counted == 0 ? 0.0 : real'(steps) / real'(counted);
-      if (counted == 0) fail($sformatf("lane %0d has no counted cycles", lane));
+      if (counted == 0 && figures_every_lane) fail($sformatf("lane %0d has no counted cycles", lane));
       if (steps > counted) fail($sformatf("lane %0d: %0d steps in %0d counted cycles", lane, steps, counted));
       if (steps + lost_window + lost_probe + lost_emit != counted)
         fail($sformatf("lane %0d: %0d steps and %0d lost cycles in %0d counted cycles", lane, steps, lost_window + lost_probe + lost_emit, counted));
+      steps_total += steps;
       lost_total[0] += lost_window;
       lost_total[1] += lost_probe;
       lost_total[2] += lost_emit;
       block_rate += rate;
-      if (rate < lowest_rate) lowest_rate = rate;
+      if (rate < lowest_rate && counted != 0) lowest_rate = rate;
+
+      // the case's own bounds on each lane
+      if (meta[4][9] && lost_probe != 0) fail($sformatf("lane %0d: %0d cycles lost to a probe where no head skips", lane, lost_probe));
+      if (figures_no_probe && lost_probe != 0) fail($sformatf("lane %0d: %0d cycles lost to a probe", lane, lost_probe));
+      if (meta[4][4] && counted != 0 && 1000 * longint'(steps) > longint'(counted) * longint'(meta[7][31:0]))
+        fail($sformatf("lane %0d: %0d steps in %0d counted cycles, above the ceiling of %0d thousandths", lane, steps, counted, meta[7][31:0]));
+      if (meta[4][7] && 1000 * longint'(steps) < longint'(counted) * longint'(meta[7][31:0]))
+        fail($sformatf("lane %0d: %0d steps in %0d counted cycles, below the floor of %0d thousandths", lane, steps, counted, meta[7][31:0]));
       if (print_lanes)
         $display("lane %0d: steps %0d counted %0d rate %0.3f lost window %0d probe %0d emit %0d", lane, steps, counted, rate,
                  lost_window, lost_probe, lost_emit);
     end
     if (print_lanes) $display("lost cycles over the lanes: window %0d probe %0d emit %0d", lost_total[0], lost_total[1], lost_total[2]);
+    if (meta[4][5] && steps_total > longint'(meta[5][31:0]))
+      fail($sformatf("%0d counted steps over the lanes, above the %0d steps of the reference model", steps_total, meta[5][31:0]));
+    if (meta[4][6] && lost_total[1] == 0) fail("no cycle lost to a galloping probe");
+    if (meta[4][4] && lost_total[0] == 0) fail("no cycle lost to the empty window under the single-port bound");
+    if (figures_emit_bound && lost_total[2] == 0) fail("no cycle lost to a full emitter while every step emits");
   endtask
+
+  // which lost-cycle rules apply beyond the case's flags
+  bit figures_every_lane = 1;
+  bit figures_no_probe = 0;
+  bit figures_emit_bound = 0;
 
   // bring-up common to every run
   task automatic start_up();
@@ -1243,12 +1322,15 @@ module fiber_walker_tb;
     expect_register(REG_ID, ID_VALUE, "ID");
   endtask
 
-  // the longer helpers run in one service process, so that each is compiled once and not at every call
+  // the longer tasks run in one service process, so that each is compiled once and not at every call
   localparam int SERVICE_LOAD = 1;
   localparam int SERVICE_PROGRAM = 2;
   localparam int SERVICE_COUNTERS = 3;
   localparam int SERVICE_INVALIDATE = 4;
   localparam int SERVICE_FIGURES = 5;
+  localparam int SERVICE_DISPATCH = 6;
+  localparam int SERVICE_MERGE = 7;
+  localparam int SERVICE_STORM = 8;
   int    service_op = 0;
   string service_text = "";
   bit    service_flag = 0;
@@ -1268,6 +1350,9 @@ module fiber_walker_tb;
       SERVICE_COUNTERS: check_counters_body(service_text);
       SERVICE_INVALIDATE: invalidate_body();
       SERVICE_FIGURES: lane_figures_body(service_block, service_lowest, service_flag);
+      SERVICE_DISPATCH: dispatch_order_body();
+      SERVICE_MERGE: invalidate_merge_body();
+      SERVICE_STORM: invalidate_storm_body();
       default: fail("unknown service");
     endcase
     services_served++;
@@ -1279,6 +1364,17 @@ module fiber_walker_tb;
     service_op = op;
     service_text = text;
     service_flag = flag;
+    services_posted++;
+    wait (services_served == services_posted);
+    service_owned = 0;
+  endtask
+
+  task automatic call_task_service(int op, int first, int count);
+    wait (!service_owned);
+    service_owned = 1;
+    service_op = op;
+    service_first = first;
+    service_count = count;
     services_posted++;
     wait (services_served == services_posted);
     service_owned = 0;
@@ -1359,6 +1455,8 @@ module fiber_walker_tb;
     tuple_ready_percent = 100;
     run_tasks(first_task, task_total, 100000);
     finish_cases("r2");
+    figures_no_probe = 1;
+    figures_emit_bound = 1;
     lane_figures(block_rate, lowest_rate, 1);
     tuples_per_cycle = real'(slots_in_window) / real'(last_beat_cycle - first_beat_cycle + 1);
     $display("r2: %0d tuples in %0d beats over %0d cycles, %0.3f tuples per cycle, %0.3f steps per cycle, at most %0d tuples in a beat",
@@ -1367,6 +1465,7 @@ module fiber_walker_tb;
 
   // four tasks in flight together, scoreboard per tag
   task automatic test_r3();
+    string second;
     int most = 0;
     real block_rate;
     real lowest_rate;
@@ -1410,6 +1509,17 @@ module fiber_walker_tb;
     wait_tasks(reserved_first, reserved_total, 100000);
     finish_cases("r3");
     lane_figures(block_rate, lowest_rate, 1);
+
+    // dispatch's choice of lane, one task at a time with every walk held on memory
+    second = "top_r6";
+    void'($value$plusargs("case2=%s", second));
+    load_and_program(second, first_task, task_total);
+    invalidate();
+    tuple_ready_percent = 100;
+    task_gap = 0;
+    call_task_service(SERVICE_DISPATCH, first_task, task_total);
+    wait_tasks(first_task, task_total, 100000);
+    finish_cases("r3 dispatch");
   endtask
 
   // background traffic for the reset runs
@@ -1419,9 +1529,26 @@ module fiber_walker_tb;
   task automatic make_reserved_tasks(int count, int first_tag);
     reserved_first = task_count;
     reserved_total = count;
-    for (int index = 0; index < count; index++)
-      void'(add_end_only_task({next_random(), next_random(), next_random(), next_random()},
-                              {104'd0, 8'(first_tag + index), 4'd0, 4'b0011, 4'd0, 4'd3 + 4'(index % 12)}));
+    for (int index = 0; index < count; index++) begin
+      logic [3:0] opcode;
+      logic [3:0] depth;
+      logic [3:0] mask;
+      opcode = 4'd0;
+      depth = 4'd1 + 4'(next_random() % 8);
+      mask = 4'd1 + 4'(next_random() % 15);
+      case (index % 4)
+        0: opcode = 4'd1 + 4'(index / 4 % 15);
+        1: depth = (index / 4) % 2 == 0 ? 4'd0 : 4'd9 + 4'(next_random() % 7);
+        2: mask = 4'd0;
+        default: begin
+          opcode = 4'd3 + 4'(index % 12);
+          depth = 4'd0;
+          mask = 4'b0011;
+        end
+      endcase
+      void'(add_end_only_task({next_random() | 32'h8000_0000, next_random() | 32'h8000_0000, next_random() | 32'h8000_0000,
+                               next_random() | 32'h8000_0000}, {104'd0, 8'(first_tag + index), 4'd0, mask, depth, opcode}));
+    end
   endtask
 
   task automatic traffic();
@@ -1680,6 +1807,15 @@ module fiber_walker_tb;
         fail($sformatf("write and read together: responses %b %b, read %h, written %h", write_response, response, data, value));
     end
     cfg_write(level_base_address(34), level_base[34][31:0]);
+    for (int skew = -3; skew <= 3; skew++) begin
+      logic [1:0] write_response;
+      logic [31:0] value;
+      value = (next_random() | 32'h100) & ~32'h7;
+      cfg_write_skewed(level_base_address(33), value, skew, write_response);
+      if (write_response !== OKAY) fail($sformatf("write with AW and W %0d cycles apart: response %b", skew, write_response));
+      expect_register(level_base_address(33), value, $sformatf("LEVEL_BASE_LO after a write with AW and W %0d cycles apart", skew));
+    end
+    cfg_write(level_base_address(33), level_base[33][31:0]);
     for (int index = 0; index < 6; index++) begin
       logic [11:0] address;
       address = index == 0 ? 12'h004 : index == 1 ? 12'h030 : index == 2 ? 12'h220 : index == 3 ? 12'h300 : index == 4 ? 12'h478 : 12'hFFC;
@@ -1703,6 +1839,9 @@ module fiber_walker_tb;
 
   // cfg reset alone in mid-walk
   task automatic test_r7();
+    real block_rate;
+    real lowest_rate;
+    int rotation = 1;
     logic [31:0] data;
     logic [1:0] response;
     bit dropped;
@@ -1710,8 +1849,9 @@ module fiber_walker_tb;
     start_up();
     load_and_program(case_name, first_task, task_total);
     set_irq_enable(5'b00001);
+    void'($value$plusargs("rotate=%d", rotation));
     fork
-      run_tasks(first_task, task_total, 150000);
+      run_tasks_rotated(first_task, task_total, rotation, 150000);
       begin
         for (int pulse = 0; pulse < 3; pulse++) begin
           wait_core(400 + random_below(800));
@@ -1743,6 +1883,7 @@ module fiber_walker_tb;
     end
     expect_register(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE after the cfg resets");
     finish_cases("r7");
+    lane_figures(block_rate, lowest_rate, 1);
   endtask
 
   // rewrite memory, invalidate and run again
@@ -1762,7 +1903,8 @@ module fiber_walker_tb;
     load_case(second, 1, second_first, second_total);
     invalidate();
     expect_irq_level();
-    run_tasks(second_first, second_total, 100000);
+    call_task_service(SERVICE_MERGE, second_first, second_total);
+    wait_tasks(second_first, second_total, 100000);
     if (u_memory.reads_since_reset == misses) fail("no line was fetched again after INVALIDATE");
     finish_cases("invalidate");
   endtask
@@ -1770,6 +1912,7 @@ module fiber_walker_tb;
   // core reset during a register read whose cfg_rready is held low, and the first access after each reset
   task automatic test_cfg_core_reset();
     int slverr_reads = 0;
+    int slverr_writes = 0;
     logic [31:0] data;
     logic [1:0] response;
     bit dropped;
@@ -1790,6 +1933,23 @@ module fiber_walker_tb;
     wait_core_out_of_reset();
     expect_register(level_base_address(0), 32'd0, "LEVEL_BASE_LO after the core reset");
     expect_register(level_base_address(1), 32'd0, "LEVEL_BASE_LO written during the core reset");
+
+    // write address taken in the core reset, its data only after the reset has ended
+    rst_core_n = 1'b0;
+    while (!core_in_reset) core_step();
+    fork
+      cfg_write_skewed(level_base_address(1), 32'h1234_5678, -40, response);
+      begin
+        longint start;
+        start = cfg_aw_taken;
+        while (cfg_aw_taken == start) cfg_step();
+        #(period_ns * 0.2);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (!cfg_aw_in_core_reset) fail("the write address was not taken in the core reset");
+    if (response !== SLVERR) fail($sformatf("write whose address was taken in the core reset: response %b", response));
+    expect_register(level_base_address(1), 32'd0, "LEVEL_BASE_LO written with its address taken in the core reset");
 
     // a read held by cfg_rready low while the core resets
     for (int offset = -4; offset < 8; offset++) begin
@@ -1829,6 +1989,47 @@ module fiber_walker_tb;
     $display("cfg_core_reset: %0d of 12 reads held across a core reset ended with SLVERR", slverr_reads);
     if (slverr_reads == 0) fail("no register read was caught by a core reset");
 
+    // a write held by cfg_bready low while the core resets
+    slverr_writes = 0;
+    for (int offset = -4; offset < 8; offset++) begin
+      bit cleared;
+      value = (next_random() | 32'h8) & ~32'h7;
+      cfg_write(level_base_address(3), 32'h0);
+      if (offset < 0) begin
+        fork
+          pulse_core_reset(real'(2 * (offset + 4) + 1) / 16.0, 6);
+          begin
+            wait_core(-offset);
+            cfg_write_status(level_base_address(3), value, 4'hF, response, dropped, 1, 40);
+          end
+        join
+      end else begin
+        fork
+          cfg_write_status(level_base_address(3), value, 4'hF, response, dropped, 1, 40);
+          begin
+            longint start;
+            start = cfg_aw_taken;
+            while (cfg_aw_taken == start) cfg_step();
+            wait_cfg(offset);
+            pulse_core_reset(real'(2 * offset + 1) / 16.0, 4);
+          end
+        join
+      end
+      wait_core_out_of_reset();
+      cleared = cfg_aw_in_core_reset || core_resets != cfg_aw_core_resets;
+      if (dropped) fail("register write dropped by a core reset");
+      else if (cfg_aw_in_core_reset && response !== SLVERR)
+        fail($sformatf("write taken during the core reset: response %b, expected SLVERR", response));
+      else if (response !== OKAY && response !== SLVERR) fail($sformatf("write across a core reset: response %b", response));
+      if (response === SLVERR) slverr_writes++;
+      wait_cfg(20);
+      if (writes_addr_open != 0 || writes_data_open != 0 || cfg_bvalid !== 1'b0) fail("a second response to one register write");
+      expect_register(level_base_address(3), cleared ? 32'd0 : value,
+                      $sformatf("LEVEL_BASE_LO written %0s a core reset", cleared ? "before or during" : "after"));
+    end
+    $display("cfg_core_reset: %0d of 12 writes held across a core reset ended with SLVERR", slverr_writes);
+    if (slverr_writes == 0) fail("no register write was caught by a core reset");
+
     // first cycle after the core reset: the release is timed so that a cfg edge follows the second synchronizer edge
     for (int parity = 0; parity < 2; parity++) begin
       rst_core_n = 1'b0;
@@ -1862,8 +2063,125 @@ module fiber_walker_tb;
     finish_cases("cfg_core_reset");
   endtask
 
+  // every walk waits on memory, so each task must raise the walks of exactly the lane that dispatch chose
+  task automatic dispatch_order_body();
+    int walks_before [4];
+    int walks_after [4];
+    int expected;
+    logic [31:0] data;
+    u_memory.hold = 1;
+    for (int t = service_first; t < service_first + service_count; t++) begin
+      expected = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        cfg_read(REG_LANE + 12'(32 * lane + 20), data);
+        walks_before[lane] = int'(data);
+        if (walks_before[lane] < 8 && (expected < 0 || walks_before[lane] < walks_before[expected])) expected = lane;
+      end
+      send_tasks(t, 1);
+      wait_core(8);
+      for (int lane = 0; lane < 4; lane++) begin
+        cfg_read(REG_LANE + 12'(32 * lane + 20), data);
+        walks_after[lane] = int'(data);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (walks_after[lane] != walks_before[lane] + (lane == expected ? 1 : 0))
+          fail($sformatf("task with tag %0d: LANE_WALKS %0d %0d %0d %0d before and %0d %0d %0d %0d after, expected lane %0d",
+                         desc1[t][23:16], walks_before[0], walks_before[1], walks_before[2], walks_before[3], walks_after[0],
+                         walks_after[1], walks_after[2], walks_after[3], expected));
+      end
+    end
+    u_memory.hold = 0;
+  endtask
+
+  task automatic poll_invalidate_done(string when);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      cfg_read(REG_IRQ_STATUS, data);
+      polls++;
+      if (polls > 2000) begin
+        fail($sformatf("%s: INVALIDATE_DONE not set", when));
+        return;
+      end
+    end while (!data[IRQ_INVALIDATE_DONE]);
+  endtask
+
+  // a second INVALIDATE while the first waits on a refill gives one clear and one INVALIDATE_DONE
+  task automatic invalidate_merge_body();
+    logic [31:0] data;
+    longint reads;
+    int waited;
+    u_memory.hold = 1;
+    reads = u_memory.reads_total;
+    fork
+      send_tasks(service_first, service_count);
+    join_none
+    waited = 0;
+    while (u_memory.reads_total == reads && waited < 2000) begin
+      core_step();
+      waited++;
+    end
+    if (u_memory.reads_total == reads) fail("no refill to hold the invalidation back");
+    clear_irq(5'b01000);
+    cfg_write(REG_COMMAND, 32'h1);
+    cfg_read(REG_STATUS, data);
+    if (data[1] !== 1'b1) fail("STATUS.INVALIDATING low while a refill holds the invalidation back");
+    cfg_write(REG_COMMAND, 32'h1);
+    cfg_read(REG_STATUS, data);
+    if (data[1] !== 1'b1) fail("STATUS.INVALIDATING low after the second INVALIDATE");
+    cfg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_INVALIDATE_DONE] !== 1'b0) fail("INVALIDATE_DONE set while a refill is outstanding");
+    u_memory.hold = 0;
+    poll_invalidate_done("merged INVALIDATE");
+    clear_irq(5'b01000);
+    wait_core(300);
+    cfg_read(REG_STATUS, data);
+    if (data[1] !== 1'b0) fail("STATUS.INVALIDATING high again after a merged INVALIDATE");
+    cfg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_INVALIDATE_DONE] !== 1'b0) fail("a second INVALIDATE_DONE after a merged INVALIDATE");
+  endtask
+
+  // INVALIDATE again at every INVALIDATE_DONE while the streams wait on slow refills
+  task automatic invalidate_storm_body();
+    logic [31:0] data;
+    int storms;
+    int held [$];
+    storms = 0;
+    while (tasks_open(service_first, service_count) != 0) begin
+      cfg_write(REG_COMMAND, 32'h1);
+      held = reads_at_write;
+      poll_invalidate_done("INVALIDATE under traffic");
+      foreach (held[index]) begin
+        if (!u_memory.read_finished.exists(held[index]))
+          fail($sformatf("INVALIDATE_DONE before the last beat of read %0d, outstanding when INVALIDATE was written", held[index]));
+      end
+      clear_irq(5'b01000);
+      storms++;
+    end
+    $display("read_error: %0d invalidations during the run", storms);
+    if (storms < 4) fail($sformatf("only %0d invalidations during the run", storms));
+  endtask
+
+  // CLEAR_COUNTERS with no event in flight, so the counters start again from 0
+  task automatic clear_counters_idle();
+    cfg_write(REG_COMMAND, 32'h2);
+    done_base = raw_done;
+    tuples_base = raw_tuples;
+    reserved_model = 0;
+    dropped_model = 0;
+    misses_base = u_memory.reads_since_reset;
+    for (int index = 0; index < 26; index++) begin
+      logic [11:0] address;
+      address = index < 20 ? REG_LANE + 12'(32 * (index / 5) + 4 * (index % 5)) : REG_TASKS_DONE + 12'(4 * (index - 20));
+      expect_register(address, 32'd0, $sformatf("counter at %h after CLEAR_COUNTERS", address));
+    end
+  endtask
+
   // an error response on one read
   task automatic test_read_error();
+    string second;
+    int errors_before;
     case_arguments("operands");
     start_up();
     load_and_program(case_name, first_task, task_total);
@@ -1872,26 +2190,57 @@ module fiber_walker_tb;
     run_tasks(first_task, task_total, 100000);
     if (u_memory.error_beats == 0) fail("no error response was given");
     finish_cases("read_error");
+
+    // INVALIDATE written again at every INVALIDATE_DONE while the lanes wait on slow refills, the first
+    // of them answered with an error
+    second = "starve_r1";
+    void'($value$plusargs("case2=%s", second));
+    load_and_program(second, first_task, task_total);
+    invalidate();
+    clear_irq(5'b01100);
+    u_memory.random_mode = 1;
+    u_memory.latency_low = 20;
+    u_memory.latency_span = 21;
+    errors_before = u_memory.error_beats;
+    u_memory.error_read = u_memory.reads_total;
+    fork
+      run_tasks(first_task, task_total, 100000);
+      call_task_service(SERVICE_STORM, first_task, task_total);
+    join
+    if (u_memory.error_beats == errors_before) fail("no error response was given under the invalidations");
+    if (irq_model[IRQ_READ_ERROR] !== 1'b1) fail("the error response was not seen at the port");
+    finish_cases("read_error storm");
   endtask
 
   // cases in sequence, with INVALIDATE between images
   task automatic test_cases();
     string names [4];
+    int rotations [4];
     names[0] = "random_mixed";
     names[1] = "";
     names[2] = "";
     names[3] = "";
+    rotations = '{0, 0, 0, 0};
     void'($value$plusargs("case=%s", names[0]));
     void'($value$plusargs("case2=%s", names[1]));
     void'($value$plusargs("case3=%s", names[2]));
     void'($value$plusargs("case4=%s", names[3]));
+    void'($value$plusargs("rotate=%d", rotations[0]));
+    void'($value$plusargs("rotate2=%d", rotations[1]));
+    void'($value$plusargs("rotate3=%d", rotations[2]));
+    void'($value$plusargs("rotate4=%d", rotations[3]));
     start_up();
+    figures_every_lane = 0;
     for (int index = 0; index < 4; index++) begin
+      real block_rate;
+      real lowest_rate;
       if (names[index] == "") continue;
       load_and_program(names[index], first_task, task_total);
       if (index > 0) invalidate();
-      run_tasks(first_task, task_total, 100000);
+      run_tasks_rotated(first_task, task_total, rotations[index], 100000);
       check_counters(names[index]);
+      lane_figures(block_rate, lowest_rate, 0);
+      clear_counters_idle();
     end
     finish_cases("cases");
   endtask

@@ -53,7 +53,7 @@ module noc_traffic (
     // output repeats the input two edges later
     if (cycle > 2) begin
       if (out_valid_s !== valid_2) fail($sformatf("noc_out_valid %b, expected %b", out_valid_s, valid_2));
-      else if (valid_2 && out_data_s !== data_2) fail("noc_out_data differs from the flit sent two cycles earlier");
+      else if (out_data_s !== data_2) fail($sformatf("noc_out_data differs from noc_in_data two cycles earlier, valid %b", valid_2));
       if (out_valid_s === 1'b1) flits_out++;
     end
     if (in_valid) flits_in++;
@@ -62,13 +62,9 @@ module noc_traffic (
     valid_1 = in_valid;
     data_1 = in_data;
 
-    // next flit
-    if (enable && next_random() % 4 != 0) begin
-      in_valid <= 1'b1;
-      for (int word = 0; word < 16; word++) in_data[32*word +: 32] <= next_random();
-    end else begin
-      in_valid <= 1'b0;
-    end
+    // next flit, with the data bus changing in idle cycles as well
+    in_valid <= enable && next_random() % 4 != 0;
+    for (int word = 0; word < 16; word++) in_data[32*word +: 32] <= next_random();
   end
 
 endmodule
