@@ -43,12 +43,6 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "reset ports are asynchronous to the block and enter two-stage synchronizers in their own domain"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "the same synchronizers serve in scan shift, where the chains pass their stages as ordinary scan flops"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -67,5 +61,10 @@ reason = "every reset is synchronous, so test mode needs no bypass in the logic;
 
 [[allow]]
 what = "constant_output"
-names = ["tuple_tdata[174]", "tuple_tdata[175]", "tuple_tdata[176]", "tuple_tdata[177]", "tuple_tdata[178]", "tuple_tdata[179]", "tuple_tdata[180]", "tuple_tdata[181]", "tuple_tdata[182]", "tuple_tdata[183]", "tuple_tdata[184]", "tuple_tdata[185]", "tuple_tdata[186]", "tuple_tdata[187]", "tuple_tdata[188]", "tuple_tdata[189]", "tuple_tdata[190]", "tuple_tdata[191]", "tuple_tdata[366]", "tuple_tdata[367]", "tuple_tdata[368]", "tuple_tdata[369]", "tuple_tdata[370]", "tuple_tdata[371]", "tuple_tdata[372]", "tuple_tdata[373]", "tuple_tdata[374]", "tuple_tdata[375]", "tuple_tdata[376]", "tuple_tdata[377]", "tuple_tdata[378]", "tuple_tdata[379]", "tuple_tdata[380]", "tuple_tdata[381]", "tuple_tdata[382]", "tuple_tdata[383]"]
-reason = "bits 191:174 of every slot are zero by the slot format"
+names = ["tuple_tdata[164]", "tuple_tdata[174]", "tuple_tdata[175]", "tuple_tdata[176]", "tuple_tdata[177]", "tuple_tdata[178]", "tuple_tdata[179]", "tuple_tdata[180]", "tuple_tdata[181]", "tuple_tdata[182]", "tuple_tdata[183]", "tuple_tdata[184]", "tuple_tdata[185]", "tuple_tdata[186]", "tuple_tdata[187]", "tuple_tdata[188]", "tuple_tdata[189]", "tuple_tdata[190]", "tuple_tdata[191]", "tuple_tdata[366]", "tuple_tdata[367]", "tuple_tdata[368]", "tuple_tdata[369]", "tuple_tdata[370]", "tuple_tdata[371]", "tuple_tdata[372]", "tuple_tdata[373]", "tuple_tdata[374]", "tuple_tdata[375]", "tuple_tdata[376]", "tuple_tdata[377]", "tuple_tdata[378]", "tuple_tdata[379]", "tuple_tdata[380]", "tuple_tdata[381]", "tuple_tdata[382]", "tuple_tdata[383]"]
+reason = "slot 0 of every beat is valid, so its valid bit is 1, and bits 191:174 of every slot are zero by the slot format"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "every register is 32 bits wide and the byte lanes are selected by cfg_wstrb, so the byte offset within a register has no use"
