@@ -135,3 +135,7 @@ ci-early-top: $(BUILD)/fiber_walker/synth/fiber_walker.v views
 .PHONY: test
 test:
 	bash scripts/run_tests.sh
+
+# clock tree, routing, GDS and hand-off views of both levels
+include flow/backend.mk
+-include flow/backend_top.mk

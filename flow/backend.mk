@@ -1,4 +1,7 @@
-include tools/backend.mk
+# GDS merge and pictures, with open tools
+MERGE_GDS = $(or $(PYTHON_EXE),python3) scripts/merge_gds.py
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+SHRINK_PICTURE = convert -resize 600x -colors 64
 
 # clock tree, routing and hand-off views of the lane, each stage from the database of the one before
 LANE = $(BUILD)/walker_lane
@@ -56,7 +59,9 @@ lane-final: $(LANE_HANDOFF)
 
 # picture of the routed lane, for runs/
 runs/walker_lane_routed.png: $(LANE_FINAL)/walker_lane.def flow/picture.tcl
-	FLOW_MACROS="$(walker_lane_MACROS)" FLOW_IN=$< FLOW_OUT=$@ $(PICTURE) flow/picture.tcl > $(LANE_FINAL)/picture.log 2>&1
+	FLOW_MACROS="$(walker_lane_MACROS)" FLOW_IN=$< FLOW_OUT=$(LANE_FINAL)/picture.png $(PICTURE) flow/picture.tcl \
+	  > $(LANE_FINAL)/picture.log 2>&1
+	$(SHRINK_PICTURE) $(LANE_FINAL)/picture.png $@
 
 # sign-off of the lane, one whole run at a time on the machine
 signoff-lane: $(LANE_HANDOFF)

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at one level, with the RTL of its time. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. No run has been routed, so no DRC count exists yet. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
+Each row is one run of the flow at one level, with the RTL of its time. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers (the DRC deck judged none in every routed run). The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
 
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps  Overflow  DRC  Area um2
@@ -13,11 +13,19 @@ Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps
 `top_lane_reset_view`_ (top)   top    repair         -178.4  -1,102      +5.2     0.099     --   54,900
 latest lane                    lane   repair         +24.6   0           +5.2     0.099     --   6,508
 latest top                     top    repair         -456.4  -1,620      +3.8     0.100     --   54,656
+`lane_first_route`_            lane   sign-off       +39.8   0           +11.7    0         3    6,854
+`lane_port_buffers`_           lane   sign-off       +37.8   0           +11.0    0         3    7,276
+`lane_routed_signoff`_         lane   sign-off       +44.9   0           +12.6    0         3    7,333
+`top_first_route`_             top    sign-off       -58.5   -58.5       +7.9     0         0    57,897
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 
-The latest runs are pictured in ``walker_lane_placed.png`` and ``fiber_walker_placed.png`` (``make pictures``).
+The latest runs are pictured in ``walker_lane_placed.png`` and ``fiber_walker_placed.png`` (``make pictures``), and the routed lane in ``walker_lane_routed.png``.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_scan_enable: top_scan_enable.rst
 .. _top_lane_reset_view: top_lane_reset_view.rst
 .. _window_depth: window_depth.rst
+.. _lane_first_route: lane_first_route.rst
+.. _lane_port_buffers: lane_port_buffers.rst
+.. _lane_routed_signoff: lane_routed_signoff.rst
+.. _top_first_route: top_first_route.rst
