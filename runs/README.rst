@@ -13,6 +13,7 @@ Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps
 `top_lane_reset_view`_ (top)   top    repair         -178.4  -1,102      +5.2     0.099     --   54,900
 latest lane                    lane   repair         +24.6   0           +5.2     0.099     --   6,508
 latest top                     top    repair         -456.4  -1,620      +3.8     0.100     --   54,656
+`window_depth`_ (depth 10)     lane   repair         +43.0   0           +5.2     --        --   --
 `lane_first_route`_            lane   sign-off       +39.8   0           +11.7    0         3    6,854
 `lane_port_buffers`_           lane   sign-off       +37.8   0           +11.0    0         3    7,276
 `lane_routed_signoff`_         lane   sign-off       +44.9   0           +12.6    0         3    7,333
