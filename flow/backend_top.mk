@@ -1,0 +1,67 @@
+# clock tree, routing and hand-off of the top, each stage from the database of the one before
+TOP = $(BUILD)/fiber_walker
+TOP_FINAL = $(TOP)/final
+TOP_KIT = $(FLOW_HOME)/platforms/asap7
+
+# The top's back end takes the routed lane's views once they exist, and the placed lane's until then.
+ROUTED_LANE_VIEWS = $(BUILD)/walker_lane/final
+TOP_LANE_VIEWS = $(if $(wildcard $(ROUTED_LANE_VIEWS)/walker_lane.lef),$(ROUTED_LANE_VIEWS),$(LANE_VIEWS))
+TOP_LANE_FILES = $(TOP_LANE_VIEWS)/walker_lane.lef $(foreach corner,ss tt ff,$(TOP_LANE_VIEWS)/walker_lane_$(corner).lib)
+TOP_BACKEND_ENV = FLOW_LEVEL=fiber_walker FLOW_LEVEL_DIR=top FLOW_SCRIPTS=flow FLOW_SDC=constraints/fiber_walker.func.sdc \
+  FLOW_MACROS="$(fiber_walker_MACROS)" FLOW_BLOCK_LEF=$(TOP_LANE_VIEWS)/walker_lane.lef \
+  FLOW_BLOCK_LIB_SLOW=$(TOP_LANE_VIEWS)/walker_lane_ss.lib FLOW_BLOCK_LIB_TYPICAL=$(TOP_LANE_VIEWS)/walker_lane_tt.lib \
+  FLOW_BLOCK_LIB_FAST=$(TOP_LANE_VIEWS)/walker_lane_ff.lib
+
+# the placed top, read again from its DEF with the lane's abstract of the back end
+$(TOP)/cts/0_relink.hash: $(TOP)/place/8_repair.odb flow/top/relink.tcl $(TOP_LANE_FILES) FORCE
+	$(call update_hash,$(TOP_BACKEND_ENV))
+$(TOP)/cts/0_relink.odb: $(TOP)/cts/0_relink.hash
+	$(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/place/8_repair.def FLOW_OUT=$@ \
+	  $(LAYOUT) -log $(TOP)/cts/0_relink.log flow/top/relink.tcl > /dev/null
+
+TOP_BACKEND_STAGES = cts/1_stitch cts/2_cts route/1_route
+$(TOP)/cts/1_stitch.input = $(TOP)/cts/0_relink.odb
+$(TOP)/cts/2_cts.input = $(TOP)/cts/1_stitch.odb
+$(TOP)/route/1_route.input = $(TOP)/cts/2_cts.odb
+
+define top_backend_stage
+$(TOP)/$(1).hash: $(call stage_inputs,$(TOP)/$(1),fiber_walker) flow/top/noc_routing.tcl $(TOP_LANE_FILES) FORCE
+	$$(call update_hash,$$(TOP_BACKEND_ENV))
+$(TOP)/$(1).odb: $(TOP)/$(1).hash
+	$$(TOP_BACKEND_ENV) FLOW_IN=$$($(TOP)/$(1).input) FLOW_OUT=$$@ \
+	  $$(LAYOUT) -log $(TOP)/$(1).log $(call stage_script,fiber_walker,$(call stage_name,$(notdir $(1)))) > /dev/null
+endef
+$(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call top_backend_stage,$(stage))))
+
+# final DEF, netlist, parasitics and reports from the routed database
+$(TOP_FINAL)/fiber_walker.input = $(TOP)/route/1_route.odb
+$(TOP_FINAL)/fiber_walker.hash: $($(TOP_FINAL)/fiber_walker.input) flow/load.tcl flow/top/settings.tcl \
+  constraints/fiber_walker.func.sdc $(call stage_script,fiber_walker,finish) $(TOP_LANE_FILES) FORCE
+	$(call update_hash,$(TOP_BACKEND_ENV))
+$(TOP_FINAL)/fiber_walker.def: $(TOP_FINAL)/fiber_walker.hash
+	$(TOP_BACKEND_ENV) FLOW_IN=$($(TOP_FINAL)/fiber_walker.input) FLOW_OUT=$@ \
+	  $(LAYOUT) -log $(TOP_FINAL)/finish.log $(call stage_script,fiber_walker,finish) > /dev/null
+$(TOP_FINAL)/fiber_walker.v: $(TOP_FINAL)/fiber_walker.def ;
+
+# GDS: the top's cells, each lane from its own GDS, and the cache banks empty, as the stock flow allows
+TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(fiber_walker_MACROS),$(TOP_KIT)/lef/$(macro).lef) $(TOP_LANE_VIEWS)/walker_lane.lef
+TOP_CELL_GDS = $(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TOP_FINAL)/fiber_walker.gds: $(TOP_FINAL)/fiber_walker.def $(BUILD)/walker_lane/final/walker_lane.gds scripts/merge_gds.py
+	$(MERGE_GDS) --tech $(TOP_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_LEFS)) \
+	  $(addprefix --gds ,$(TOP_CELL_GDS) $(BUILD)/walker_lane/final/walker_lane.gds) \
+	  --allow-empty 'fakeram.*' --top fiber_walker $< $(TOP_FINAL)/partial.gds > $(TOP_FINAL)/gds.log 2>&1
+	mv $(TOP_FINAL)/partial.gds $@
+
+TOP_HANDOFF = $(TOP_FINAL)/fiber_walker.def $(TOP_FINAL)/fiber_walker.v $(TOP_FINAL)/fiber_walker.gds
+top-final: $(TOP_HANDOFF)
+
+# picture of the routed top, for runs/
+runs/fiber_walker_routed.png: $(TOP_FINAL)/fiber_walker.def flow/top/picture.tcl
+	FLOW_MACROS="$(fiber_walker_MACROS)" FLOW_BLOCK_LEF=$(TOP_LANE_VIEWS)/walker_lane.lef FLOW_IN=$< FLOW_OUT=$@ \
+	  $(PICTURE) flow/top/picture.tcl > $(TOP_FINAL)/picture.log 2>&1
+
+# sign-off of the top, one whole run at a time on the machine
+signoff-top: $(TOP_HANDOFF)
+	signoff run signoff/fiber_walker.toml
+.PHONY: top-final signoff-top

@@ -1,0 +1,193 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/top/settings.tcl
+set reports [file rootname $::env(FLOW_OUT)]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repairs leave the nets into and over the lanes as they are rather than sharpen their edges against
+# crosstalk, which no sign-off limit asks for and which took 13,600 buffers at global route.
+set_signoff_parts -noise_cures 0
+
+# Repairs keep to plain buffers and inverters on the scan enable tree and elsewhere, as the clock inverters
+# belong to the clock tree.
+set_dont_use {CKINV*}
+
+# A port whose net reaches logic or a lane gets a buffer on the port's side of the net, kept out of repair.
+# Clock ports are left to the tree, whose root buffer is their only load. The buffers of the NoC ports join
+# the fence of their stage, since legalizing would otherwise push them out of the channel and off the
+# straight way over the lane, and those of the outputs drive that way with a larger cell.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set noc_output_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+  set terms [$net getITerms]
+  if {[llength $terms] == 0} continue
+  set bare 0
+  set x 0
+  set y 0
+  foreach term $terms {
+    set inst [$term getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set bare 1
+    }
+    lassign [$term getAvgXY] found term_x term_y
+    set x [expr {$x + $term_x / [llength $terms]}]
+    set y [expr {$y + $term_y / [llength $terms]}]
+  }
+  if {!$bare} continue
+
+  set master $port_buffer
+  if {[string match noc_out_* [$bterm getName]]} {
+    set master $noc_output_buffer
+  }
+  set buffer [odb::dbInst_create $block $master port_buffer_$buffered]
+  set port_net [odb::dbNet_create $block port_net_$buffered]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  # the port's own net keeps the port's name, or a netlist written from the DEF joins the two nets
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename port_side_$buffered
+    $port_net rename [$bterm getName]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  foreach term $terms {
+    set group [[$term getInst] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+      break
+    }
+  }
+  incr buffered
+}
+puts "port buffers: $buffered"
+source $::env(FLOW_SCRIPTS)/top/noc_routing.tcl
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The cache banks' clock pins come off the clock before the tree and hang on the register tree after it,
+# because the tree builder would give them a tree of their own, clocked well before the flops around them.
+# The lanes stay on the tree as sinks, and the tree is balanced against their insertion delay.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set term [$inst findITerm clk]
+  lappend bank_clocks [list $term [[$term getNet] getName]]
+  $term disconnect
+}
+
+# Buffers only, so that a bank hung on a leaf sees the clock's own polarity. The skew bound keeps the
+# registers at the ports within the sign-off's 30 ps of their mean.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -no_inverters -max_skew 25 -max_slew 50
+
+# nets of the tree that drive flops, reached through buffers only, so no bank lands behind a clock gate
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[[$term getInst] findITerm Y] getNet]
+      } elseif {[string match SDFH* [$master getName]] && $net ni $leaves} {
+        lappend leaves $net
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each bank gets a buffer of its own beside the nearest leaf buffer, on the same branch, because a bank's
+# clock pin would load a leaf beyond the clock slew limit.
+set bank_count 0
+foreach entry $bank_clocks {
+  lassign $entry term root
+  lassign [$term getAvgXY] found x y
+  set nearest ""
+  foreach leaf [tree_leaves [$block findNet $root]] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $driver
+        set best $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of $root for [[$term getInst] getName]"
+  }
+  set leaf_buffer [$nearest getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_bank_$bank_count]
+  set bank_net [odb::dbNet_create $block clknet_bank_$bank_count]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $bank_net
+  $term connect $bank_net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "[[$term getInst] getName]: clkbuf_bank_$bank_count beside [$leaf_buffer getName], [expr {$best / 1000.0}] um away"
+  incr bank_count
+}
+global_connect
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, so the constraints are read again now that the
+# tree stands. scan_en stays free for the shift paths, as in placement.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports.skew_tree.txt
+
+# repair: setup at the slow corner, hold at both; the banks ask 50 ps of hold at every input
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+report_clock_skew > $reports.skew.txt
+foreach clock {clk_core clk_cfg clk_noc} {
+  report_clock_latency -clock $clock >> $reports.skew.txt
+}
+report_worst_slack -max -digits 1 > $reports.slack.txt
+report_worst_slack -min -digits 1 >> $reports.slack.txt
+report_tns -digits 1 >> $reports.slack.txt
+report_design_area >> $reports.slack.txt
+report_checks -path_delay max -group_path_count 10 -format end > $reports.setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -format end > $reports.hold_ends.txt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports.setup.txt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $reports.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
+
+write_db $::env(FLOW_OUT)
