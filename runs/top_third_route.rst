@@ -29,27 +29,27 @@ The lane scan inputs are fed by the top segments of the chains, as the plan orde
 
 In the windows that the deck finished, six rules that stock blocks keep are broken:
 
-=============  =======  ===================================================================
-Rule           Markers  Where
-=============  =======  ===================================================================
-GCUT.AUX.1     60       cell edges in the south band, such as x = 265.68 um between OR2x2 and BUFx2
-M5.W.5         24       short M5 pieces of via stacks in the NoC channel (x = 110 to 113 um)
-M4.W.5         4        short M4 pieces at the south band's edge
-M6.W.5         2        a short M6 piece at the lower edge of lane 3
-M1.A.1, M3.A.1 1 each   small pieces of wire
-=============  =======  ===================================================================
+=================  =======  ===========================================================================
+Rule               Markers  Where
+=================  =======  ===========================================================================
+GCUT.AUX.1         60       cell edges in the south band, such as x = 265.68 um between OR2x2 and BUFx2
+M5.W.5             24       short M5 pieces of via stacks in the NoC channel (x = 110 to 113 um)
+M4.W.5             4        short M4 pieces at the south band's edge
+M6.W.5             2        a short M6 piece at the lower edge of lane 3
+M1.A.1 and M3.A.1  1 each   small pieces of wire
+=================  =======  ===========================================================================
 
 The M4 to M6 pieces come from wires that the router takes straight from a pin to M6 or M7 (the NoC nets have M6 and M7 as their layers). The GCUT markers lie on the edge of a cell that abuts another, which the router does not touch. Both are open, with the deck's full pass.
 
-=========================  ==============  ==============
-Figure                     Run 2           Run 3
-=========================  ==============  ==============
-setup, extracted (flow)    +101.6 ps       +72.2 ps
-hold, extracted (flow)     +3.9 ps         +11.6 ps
-slack (sign-off)           pass            pass
-router markers             0               0
-IR drop                    not run         1.67 %
-total power                not run         166 mW
-=========================  ==============  ==============
+=======================  =========  ========
+Figure                   Run 2      Run 3
+=======================  =========  ========
+setup, extracted (flow)  +101.6 ps  +72.2 ps
+hold, extracted (flow)   +3.9 ps    +11.6 ps
+slack (sign-off)         pass       pass
+router markers           0          0
+IR drop                  not run    1.67 %
+total power              not run    166 mW
+=======================  =========  ========
 
 Not finished in this session: ``drc`` over all its windows. The ``levels`` check stays open until the lane passes.
