@@ -139,3 +139,9 @@ test:
 # clock tree, routing, GDS and hand-off views of both levels
 include flow/backend.mk
 -include flow/backend_top.mk
+
+# every level from its sources to GDS and its whole sign-off, lane first
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top

@@ -20,6 +20,7 @@ latest top                     top    repair         -456.4  -1,620      +3.8   
 `top_first_route`_             top    sign-off       -58.5   -58.5       +7.9     0         0    57,897
 `top_second_route`_            top    sign-off       +101.6  0           +3.9     0         0    57,833
 `top_third_route`_             top    sign-off       +80.0   0           +11.4    0         0    59,712
+`lane_stacked_macros`_         lane   sign-off       +41.7   0           +12.4    0         0    --
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 
 For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top: in the first 27 of its 181 windows of run 3 it judged 92 markers beyond those of stock blocks. The routed top is pictured in ``fiber_walker_routed.png``.
@@ -34,5 +35,6 @@ The latest runs are pictured in ``walker_lane_placed.png`` and ``fiber_walker_pl
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_routed_signoff: lane_routed_signoff.rst
 .. _top_first_route: top_first_route.rst
+.. _lane_stacked_macros: lane_stacked_macros.rst
 .. _top_second_route: top_second_route.rst
 .. _top_third_route: top_third_route.rst
