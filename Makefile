@@ -140,8 +140,12 @@ test:
 include flow/backend.mk
 -include flow/backend_top.mk
 
+# the project's own figures of both levels: flat timing, utilization, SLVT share, port skew and insertion delay
+include flow/handoff.mk
+
 # every level from its sources to GDS and its whole sign-off, lane first
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
+	$(MAKE) handoff-figures

@@ -36,5 +36,8 @@ The latest runs are pictured in ``walker_lane_placed.png`` and ``fiber_walker_pl
 .. _lane_routed_signoff: lane_routed_signoff.rst
 .. _top_first_route: top_first_route.rst
 .. _lane_stacked_macros: lane_stacked_macros.rst
+
 .. _top_second_route: top_second_route.rst
 .. _top_third_route: top_third_route.rst
+
+The project's own figures (flat timing across the levels, utilization as planned, SLVT share, port skew and insertion delay) are in ``handoff_figures.rst``.

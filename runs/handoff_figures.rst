@@ -1,11 +1,18 @@
 Hand-off figures of the routed levels
 =====================================
 
-The figures that the sign-off command leaves to the project were measured on the final files of the routed lane (written at 19:36) and of the routed top (written at 19:55, on the lane's routed views). The files were copied into ``build/handoff/inputs`` before the runs, so that a rebuild of either level could not change them during a run, and the make targets were pointed at the copies::
+The figures that the sign-off command leaves to the project were measured on the final files of the routed lane (written at 19:36) and of the routed top (written at 19:55, on the lane's routed views). The files were copied into ``build/handoff/inputs`` before the runs. The lane's final files were written again during the runs (a DEF dated 20:36), so the figures below belong to the earlier lane, which is also the one inside the measured top. The make targets were pointed at the copies::
 
     make handoff-figures handoff-selftest HANDOFF_LANE=build/handoff/inputs HANDOFF_TOP=build/handoff/inputs
 
-The copies start with these SHA-256 digests: lane DEF ``f90b8c72086f``, netlist ``f98f771357de``, SPEF ``5c7e54105c13``; top DEF ``b20461f68a66``, netlist ``8df7068de7de``, SPEF ``5433c845870e``.
+The SHA-256 digests of the copies begin as follows.
+
+======  ================  ================  ================
+Level   DEF               Netlist           SPEF
+======  ================  ================  ================
+lane    ``f90b8c72086f``  ``f98f771357de``  ``5c7e54105c13``
+top     ``b20461f68a66``  ``8df7068de7de``  ``5433c845870e``
+======  ================  ================  ================
 
 Flat timing
 -----------
