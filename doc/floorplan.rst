@@ -55,7 +55,7 @@ Core less macros  8,675 um2
 
 The outline is fixed so that the base revision's final standard-cell area (without fill, decap and tap cells) is 50% of the core area less the macros, which is 4,338 um2. ``WINDOW_DEPTH`` is 10, the depth whose lane comes nearest 26,000 placed cells at the first placement with repair (see the run record "Window depth and lane outline"). The first routed lane, in a core of 1,760 sites, came to 4,291 um2 of cells, 51.8% of its 8,290 um2, because the clock tree and the hold buffers of the clock tree stage added 4.5 points to the 47.3% of the placement. The core was then widened to 1,820 sites, where the same cell area is 49.5%, and the first placement with repair comes to 46.1%. The final revision adds about 8% of logic and then comes to about 54% in the same outline.
 
-Every macro stands flush with a core edge, with its pin side turned to the logic it serves. The position stack (``fakeram7_64x256``, 33.25 x 46.8) is at the south-west corner in MY, facing east into the level sequencer, which sits between it and the task pins. Segment buffers 0 and 1 (``fakeram7_128x64``, 16.72 x 21.6) stand on top of it at the west edge in MY, and segment buffers 2 and 3 at the same height at the east edge in R0, each facing its galloping search unit and lookahead window. The intersect core takes the middle between the two pairs, and the tuple emitter the south-east quarter next to the tuple pins. The macros are abutted in their column, so no row piece between them is shorter than 14 um. Rows are cut 2 um from every macro.
+Every macro stands flush with a core edge, with its pin side turned to the logic it serves. The position stack (``fakeram7_64x256``, 33.25 x 46.8) is at the south-west corner in MY, facing east into the level sequencer, which sits between it and the task pins. Segment buffers 0 and 1 (``fakeram7_128x64``, 16.72 x 21.6) stand on top of it at the west edge in MY, and segment buffers 2 and 3 at the same height at the east edge in R0, each facing its galloping search unit and lookahead window. The intersect core takes the middle between the two pairs, and the tuple emitter the south-east quarter next to the tuple pins. Stacked macros in a column keep one row (0.27 um) apart, because an SRAM's lowest pin lies 0.048 um above its lower edge and the M4 obstruction of the macro below needs 0.072 um of spacing to the wire that reaches it. The rows cut 2 um from every macro leave no row piece between them.
 
 ==============================================  =====  ====================
 Pins                                            Edge   Range along the edge
@@ -119,7 +119,7 @@ Lane signals and clocks use M2 to M5, and the top's M2 to M7. The lane's abstrac
 Scan
 ----
 
-After the power grid every flop (``DFFHQNx1`` to ``x3``) is swapped for the scan flop of the same drive and threshold (``SDFHx1`` to ``x3``), with SE on ``scan_en``. Both have only an inverted output, so every chain inverts. Until the chains are stitched by location after the first global placement, each SI is tied to its own flop's output. The lane has four chains, and the top eighteen: sixteen on ``clk_core``, each a top segment followed by one lane chain, one on ``clk_cfg`` and one on ``clk_noc``. No chain mixes clocks or ends on a synchronizer's first stage.
+After the power grid every flop (``DFFHQNx1`` to ``x3``) is swapped for the scan flop of the same drive and threshold (``SDFHx1`` to ``x3``), with SE on ``scan_en``. Both have only an inverted output, so every chain inverts. The chains are stitched by location on the placed and repaired database, before the clock tree (``flow/stitch.tcl``, and ``flow/top/stitch.tcl`` at the top, where each core chain runs through its top segment into one lane chain). The lane has four chains, and the top eighteen: sixteen on ``clk_core``, each a top segment followed by one lane chain, one on ``clk_cfg`` and one on ``clk_noc``. No chain mixes clocks or ends on a synchronizer's first stage.
 
 Checks
 ------
