@@ -84,7 +84,7 @@ Findings
      - The top's drop analysis would count only the cache banks and its own cells, leaving out the current of the four lanes drawn through its straps.
      - medium
      - Each lane instance is loaded with its own sign-off run's power, which the sign-off command applies to a hardened block by default.
-     - The full sign-off run of the top (not run yet).
+     - The top's whole sign-off run (run record "Top, third routed sign-off"), which loads each lane with its own run's 26.98 mW and reads 1.67% of drop against the top's 2%.
    * - S4
      - Steps made through the fill bypass while a run is still arriving were counted, while their cycles were not, so the R1 pair could read above 1.0.
      - high
