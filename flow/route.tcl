@@ -6,9 +6,8 @@ set reports [file rootname $::env(FLOW_OUT)]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The pins were placed before the supply straps, and some of them sit on or beside a strap where the router
-# can't reach them. Each such pin moves along its edge to the nearest free track, three pitches clear of
-# every strap and two pitches from the next pin.
+# The pin stage kept every signal pin clear of the supply straps, which came later. A pin within three
+# pitches of a strap can't be reached by the router, so the stage stops on one.
 set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -19,89 +18,26 @@ foreach net {VDD VSS} {
     }
   }
 }
-set pins {}
+set blocked {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      lappend pins [list $bterm $bpin [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-
-proc near_strap {straps layer x_min y_min x_max y_max clearance} {
-  foreach strap $straps {
-    lassign $strap strap_layer left bottom right top
-    if {$strap_layer eq $layer && $bottom <= $y_max && $top >= $y_min
-        && $x_min < $right + $clearance && $x_max > $left - $clearance} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set moved 0
-foreach pin $pins {
-  lassign $pin bterm bpin layer x_min y_min x_max y_max
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  set pitch [$tech_layer getPitch]
-  if {![near_strap $straps $layer $x_min $y_min $x_max $y_max [expr {3 * $pitch}]]} continue
-
-  # candidate places along the edge, nearest first
-  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
-  set grid [$block findTrackGrid $tech_layer]
-  if {$vertical} {
-    set low $x_min
-    set high $x_max
-    set positions [$grid getGridX]
-  } else {
-    set low $y_min
-    set high $y_max
-    set positions [$grid getGridY]
-  }
-  set half [expr {($high - $low) / 2}]
-  set centre [expr {$low + $half}]
-  set tracks [lsort -integer -index 0 [lmap position $positions {list [expr {abs($position - $centre)}] $position}]]
-
-  set free ""
-  foreach track $tracks {
-    set position [lindex $track 1]
-    if {$vertical} {
-      set box [list [expr {$position - $half}] $y_min [expr {$position + $half}] $y_max]
-    } else {
-      set box [list $x_min [expr {$position - $half}] $x_max [expr {$position + $half}]]
-    }
-    if {[near_strap $straps $layer {*}$box [expr {3 * $pitch}]]} continue
-    set crowded 0
-    foreach other $pins {
-      lassign $other - other_bpin other_layer other_x_min other_y_min other_x_max other_y_max
-      if {$other_bpin eq $bpin || $other_layer ne $layer} continue
-      if {$vertical && $other_y_min == $y_min && abs(($other_x_min + $other_x_max) / 2 - $position) < 2 * $pitch
-          || !$vertical && $other_x_min == $x_min && abs(($other_y_min + $other_y_max) / 2 - $position) < 2 * $pitch} {
-        set crowded 1
-        break
+      set layer [[$box getTechLayer] getName]
+      set clearance [expr {3 * [[$box getTechLayer] getPitch]}]
+      foreach strap $straps {
+        lassign $strap strap_layer left bottom right top
+        if {$strap_layer eq $layer && $bottom <= [$box yMax] && $top >= [$box yMin]
+            && [$box xMin] < $right + $clearance && [$box xMax] > $left - $clearance} {
+          lappend blocked [$bterm getName]
+        }
       }
     }
-    if {!$crowded} {
-      set free $box
-      break
-    }
   }
-  if {$free eq ""} {
-    error "no free track for [$bterm getName]"
-  }
-
-  set status [$bpin getPlacementStatus]
-  odb::dbBPin_destroy $bpin
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $tech_layer {*}$free
-  $bpin setPlacementStatus $status
-  set index [lsearch -exact $pins $pin]
-  set pins [lreplace $pins $index $index [list $bterm $bpin $layer {*}$free]]
-  puts "[$bterm getName] moved by [expr {($position - $centre) / 1000.0}] um"
-  incr moved
 }
-puts "pins moved off the straps: $moved"
+if {[llength $blocked] > 0} {
+  error "pins beside a supply strap: [lrange [lsort -unique $blocked] 0 9]"
+}
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -10,6 +10,8 @@ PLATFORM = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platform
 TAP_MASTER = 'TAPCELL_ASAP7_75t_R'
 SCAN_FLOP = re.compile(r'^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$')
 PLAIN_FLOP = re.compile(r'^(DFF|SDFL|DHL|DLL)')
+# the first stage of a two-stage synchronizer (reset_sync's stage1_n); the NoC's u_noc_stage1 is no synchronizer
+SYNCHRONIZER_FIRST = re.compile(r'(^|[./])stage1_n\b')
 CLOCK_CELL = re.compile(r'^(ICG|BUF|INV|CKINV|CKBUF|HB)')
 BUFFER = re.compile(r'^(BUF|INV|HB)')
 LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'M8', 'M9']
@@ -400,7 +402,7 @@ def check_scan(level, design, masters, cells, targets, failures):
             flop = after.get(flop)
         if len(clocks) > 1:
             mixed.append((start, sorted(clocks)))
-        if re.search(r'stage1', last):
+        if SYNCHRONIZER_FIRST.search(last):
             ends.append(last)
     failures.check(not mixed, 'scan:one_clock', f'{len(mixed)} chains mixing clocks {mixed[:2]}')
     failures.check(not ends, 'scan:ends', f'{len(ends)} chains ending on a synchronizer first stage {ends[:2]}')

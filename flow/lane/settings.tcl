@@ -20,6 +20,10 @@ set tap_reach 30
 # power grid
 set strap_layers {M3 M5}
 set supply_pin_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.35
 
 # scan
 set scan_chains 4
