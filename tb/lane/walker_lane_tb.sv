@@ -22,18 +22,19 @@ module walker_lane_tb;
 
   // clock and reset
   logic clk_core = 1'b0;
+  logic sample_clock = 1'b0;
   logic rst_port_n = 1'b0;
   logic rst_n = 1'b0;
   real period_ns = 1.176;
 
   // dut ports
-  logic task_valid;
+  logic task_valid = 1'b0;
   logic task_ready;
-  logic [NUM_OPS*POS_W-1:0] task_root;
-  logic [OPCODE_W-1:0] task_opcode;
-  logic [DEPTH_W-1:0] task_depth;
-  logic [NUM_OPS-1:0] task_opmask;
-  logic [TAG_W-1:0] task_tag;
+  logic [NUM_OPS*POS_W-1:0] task_root = '0;
+  logic [OPCODE_W-1:0] task_opcode = '0;
+  logic [DEPTH_W-1:0] task_depth = '0;
+  logic [NUM_OPS-1:0] task_opmask = '0;
+  logic [TAG_W-1:0] task_tag = '0;
   logic tuple_valid;
   logic tuple_ready = 1'b0;
   logic [SLOT_W-1:0] tuple_data;
@@ -94,6 +95,45 @@ module walker_lane_tb;
     .scan_in           (scan_in),
     .scan_out          (scan_out)
   );
+
+  // Processes on the rising edge judge copies of the outputs taken 100 ps before it, and the inputs change
+  // after it, because at a shared edge the simulator may run a bench process before or after the lane's
+  // flops and gated clocks.
+  logic task_ready_s;
+  logic tuple_valid_s;
+  logic [SLOT_W-1:0] tuple_data_s;
+  logic seg_req_valid_s;
+  logic [1:0] seg_req_operand_s;
+  logic [LEVEL_W-1:0] seg_req_level_s;
+  logic [POS_W-1:0] seg_req_pos_s;
+  logic [COUNT_W-1:0] seg_req_count_s;
+  logic [3:0] ctl_walks_s;
+  logic ctl_task_done_s;
+  logic ctl_task_reserved_s;
+  logic ctl_step_s;
+  logic ctl_counted_s;
+  logic ctl_lost_window_s;
+  logic ctl_lost_probe_s;
+  logic ctl_lost_emit_s;
+
+  always @(posedge sample_clock) begin
+    task_ready_s = task_ready;
+    tuple_valid_s = tuple_valid;
+    tuple_data_s = tuple_data;
+    seg_req_valid_s = seg_req_valid;
+    seg_req_operand_s = seg_req_operand;
+    seg_req_level_s = seg_req_level;
+    seg_req_pos_s = seg_req_pos;
+    seg_req_count_s = seg_req_count;
+    ctl_walks_s = ctl_walks;
+    ctl_task_done_s = ctl_task_done;
+    ctl_task_reserved_s = ctl_task_reserved;
+    ctl_step_s = ctl_step;
+    ctl_counted_s = ctl_counted;
+    ctl_lost_window_s = ctl_lost_window;
+    ctl_lost_probe_s = ctl_lost_probe;
+    ctl_lost_emit_s = ctl_lost_emit;
+  end
 
   // case files
   string case_name = "";
@@ -273,14 +313,19 @@ module walker_lane_tb;
     loaded = 1'b1;
   end
 
-  // clock
+  // clock, and the sample point 100 ps before each rising edge
   initial begin
     realtime half;
     #1ps;
     half = period_ns * 1ns / 2.0;
     forever begin
+      #(half - 100ps);
+      sample_clock = 1'b1;
+      #100ps;
+      clk_core = 1'b1;
       #(half);
-      clk_core = ~clk_core;
+      clk_core = 1'b0;
+      sample_clock = 1'b0;
     end
   end
 
@@ -305,7 +350,6 @@ module walker_lane_tb;
   logic [DEPTH_W-1:0] offer_depth = '0;
   logic [NUM_OPS-1:0] offer_opmask = '0;
   logic [TAG_W-1:0] offer_tag = '0;
-  logic [NUM_OPS*POS_W+OPCODE_W+DEPTH_W+NUM_OPS+TAG_W:0] late_offer = '0;
   int send_index = 0;
   int send_limit = 0;
   int send_gap = 0;
@@ -314,7 +358,7 @@ module walker_lane_tb;
   always @(posedge clk_core) begin
     if (loaded) begin
       logic fired;
-      fired = task_valid && task_ready && rst_n && reset_acted;
+      fired = task_valid && task_ready_s && rst_n && reset_acted;
       if (fired) begin
         send_index = send_index + 1;
         offer_valid <= 1'b0;
@@ -333,7 +377,7 @@ module walker_lane_tb;
 
       send_limit = flags[FLAG_RESET] && !release_all ? reset_after_tasks : task_count;
       if (!rst_n && release_all) send_gap = 0;
-      if (!(task_valid && !(task_ready && rst_n && reset_acted))) begin
+      if (!(task_valid && !(task_ready_s && rst_n && reset_acted))) begin
         if (send_gap > 0) begin
           send_gap = send_gap - 1;
         end else if (send_index < send_limit && (!flags[FLAG_SERIAL] || (lane_idle && !fired))) begin
@@ -347,15 +391,6 @@ module walker_lane_tb;
       end
     end
   end
-
-  // the random cases change the task port three quarters into the cycle, since it is sampled on the rising edge only
-  always @(posedge clk_core) begin
-    #(period_ns * 0.75ns);
-    late_offer = {offer_valid, offer_root, offer_opcode, offer_depth, offer_opmask, offer_tag};
-  end
-
-  assign {task_valid, task_root, task_opcode, task_depth, task_opmask, task_tag} =
-    flags[FLAG_RANDOM_MEMORY] ? late_offer : {offer_valid, offer_root, offer_opcode, offer_depth, offer_opmask, offer_tag};
 
   // crossbar: one entry per cycle, requests served in order
   typedef struct packed {
@@ -376,6 +411,11 @@ module walker_lane_tb;
   int memory_mode = 0;
   int requests = 0;
   int entries = 0;
+  logic request_ready = 1'b0;
+  logic entry_valid = 1'b0;
+  logic [1:0] entry_operand = '0;
+  logic [ENTRY_W-1:0] entry_data = '0;
+  logic entry_last = 1'b0;
 
   function automatic logic [39:0] entry_address(request_t request, int offset);
     return level_base[9*request.operand + request.level] + 40'(8 * (64'(request.pos) + 64'(offset)));
@@ -393,28 +433,28 @@ module walker_lane_tb;
       serving = 1'b0;
       outstanding = '0;
       runs_pending <= 1'b0;
-      seg_rsp_valid <= 1'b0;
-      seg_rsp_last <= 1'b0;
-      seg_req_ready <= 1'b1;
+      entry_valid <= 1'b0;
+      entry_last <= 1'b0;
+      request_ready <= 1'b1;
     end else if (loaded) begin
       if (seg_rsp_valid && seg_rsp_last) outstanding[seg_rsp_operand] = 1'b0;
 
       // requests
-      if (seg_req_valid && seg_req_ready && reset_acted) begin
+      if (seg_req_valid_s && seg_req_ready && reset_acted) begin
         request_t request;
-        request.operand = seg_req_operand;
-        request.level = seg_req_level;
-        request.pos = seg_req_pos;
-        request.count = {1'b0, seg_req_count};
+        request.operand = seg_req_operand_s;
+        request.level = seg_req_level_s;
+        request.pos = seg_req_pos_s;
+        request.count = {1'b0, seg_req_count_s};
         requests++;
-        if (int'(seg_req_level) > deepest) fail($sformatf("run request at level %0d, below the deepest task", seg_req_level));
-        if (seg_req_count == 0 || int'(seg_req_count) > RUN_MAX) fail($sformatf("run request of %0d entries", seg_req_count));
-        if (!read_mask[seg_req_operand]) fail($sformatf("run request for operand %0d, which no task of this case reads", seg_req_operand));
-        if (outstanding[seg_req_operand]) fail($sformatf("second outstanding run request for operand %0d", seg_req_operand));
+        if (int'(seg_req_level_s) > deepest) fail($sformatf("run request at level %0d, below the deepest task", seg_req_level_s));
+        if (seg_req_count_s == 0 || int'(seg_req_count_s) > RUN_MAX) fail($sformatf("run request of %0d entries", seg_req_count_s));
+        if (!read_mask[seg_req_operand_s]) fail($sformatf("run request for operand %0d, which no task of this case reads", seg_req_operand_s));
+        if (outstanding[seg_req_operand_s]) fail($sformatf("second outstanding run request for operand %0d", seg_req_operand_s));
         if (!entry_in_image(entry_address(request, 0)) || !entry_in_image(entry_address(request, int'(request.count) - 1)))
           fail($sformatf("run request outside the arrays: operand %0d level %0d position %h count %0d",
-                         seg_req_operand, seg_req_level, seg_req_pos, seg_req_count));
-        outstanding[seg_req_operand] = 1'b1;
+                         seg_req_operand_s, seg_req_level_s, seg_req_pos_s, seg_req_count_s));
+        outstanding[seg_req_operand_s] = 1'b1;
         if (queue_count < QUEUE_DEPTH) begin
           queue[queue_count] = request;
           queue_count++;
@@ -424,12 +464,12 @@ module walker_lane_tb;
       end
 
       // entries
-      seg_rsp_valid <= 1'b0;
-      seg_rsp_last <= 1'b0;
+      entry_valid <= 1'b0;
+      entry_last <= 1'b0;
       if (flags[FLAG_RANDOM_MEMORY]) begin
-        seg_rsp_operand <= 2'(next_random(memory_random));
-        seg_rsp_data <= {next_random(memory_random), next_random(memory_random)};
-        seg_rsp_last <= 1'(next_random(memory_random));
+        entry_operand <= 2'(next_random(memory_random));
+        entry_data <= {next_random(memory_random), next_random(memory_random)};
+        entry_last <= 1'(next_random(memory_random));
       end
       if (!serving && queue_count > 0) begin
         current = queue[0];
@@ -444,10 +484,10 @@ module walker_lane_tb;
         end else if (!flags[FLAG_RANDOM_MEMORY] || memory_mode == 0 || next_random(memory_random) % 4 != 0) begin
           logic [39:0] address;
           address = entry_address(current, served);
-          seg_rsp_valid <= 1'b1;
-          seg_rsp_operand <= current.operand;
-          seg_rsp_data <= entry_in_image(address) ? image[int'((address - image_base) >> 3)] : 64'hdead_beef_dead_beef;
-          seg_rsp_last <= served == int'(current.count) - 1;
+          entry_valid <= 1'b1;
+          entry_operand <= current.operand;
+          entry_data <= entry_in_image(address) ? image[int'((address - image_base) >> 3)] : 64'hdead_beef_dead_beef;
+          entry_last <= served == int'(current.count) - 1;
           entries++;
           served++;
           if (served == int'(current.count)) serving = 1'b0;
@@ -457,36 +497,57 @@ module walker_lane_tb;
       runs_pending <= outstanding != 0;
       if (cycle % 97 == 0) memory_mode = int'(next_random(memory_random) % 3);
       if (holding()) begin
-        seg_req_ready <= 1'b0;
+        request_ready <= 1'b0;
       end else if (flags[FLAG_RANDOM_MEMORY]) begin
-        seg_req_ready <= memory_mode == 0 || next_random(memory_random) % 4 != 0;
+        request_ready <= memory_mode == 0 || next_random(memory_random) % 4 != 0;
       end else begin
-        seg_req_ready <= 1'b1;
+        request_ready <= 1'b1;
       end
     end
   end
 
   // merge
   int tuple_mode = 0;
+  logic merge_ready = 1'b0;
 
   always @(posedge clk_core) begin
     if (!rst_n) begin
-      tuple_ready <= 1'b1;
+      merge_ready <= 1'b1;
     end else if (loaded) begin
       if (cycle % 64 == 0) tuple_mode = int'(next_random(tuple_random) % 4);
       if (holding()) begin
-        tuple_ready <= 1'b0;
+        merge_ready <= 1'b0;
       end else if (flags[FLAG_RANDOM_TUPLE_READY] && !finished) begin
         case (tuple_mode)
-          0: tuple_ready <= 1'b1;
-          1: tuple_ready <= next_random(tuple_random) % 2 == 0;
-          2: tuple_ready <= next_random(tuple_random) % 8 == 0;
-          default: tuple_ready <= next_random(tuple_random) % 8 != 0;
+          0: merge_ready <= 1'b1;
+          1: merge_ready <= next_random(tuple_random) % 2 == 0;
+          2: merge_ready <= next_random(tuple_random) % 8 == 0;
+          default: merge_ready <= next_random(tuple_random) % 8 != 0;
         endcase
       end else begin
-        tuple_ready <= 1'b1;
+        merge_ready <= 1'b1;
       end
     end
+  end
+
+  // input drive
+  // The random cases change the task port three quarters into the cycle, after the falling edge, so that
+  // a walk context that takes the task on the wrong edge loads the previous one.
+  always @(posedge clk_core) begin
+    #100ps;
+    tuple_ready = merge_ready;
+    seg_req_ready = request_ready;
+    seg_rsp_valid = entry_valid;
+    seg_rsp_operand = entry_operand;
+    seg_rsp_data = entry_data;
+    seg_rsp_last = entry_last;
+    if (flags[FLAG_RANDOM_MEMORY]) #(period_ns * 0.75ns - 100ps);
+    task_valid = offer_valid;
+    task_root = offer_root;
+    task_opcode = offer_opcode;
+    task_depth = offer_depth;
+    task_opmask = offer_opmask;
+    task_tag = offer_tag;
   end
 
   // scoreboard and counters
@@ -536,9 +597,9 @@ module walker_lane_tb;
     logic task_fire;
     logic tuple_fire;
     logic end_fire;
-    task_fire = task_valid && task_ready;
-    tuple_fire = tuple_valid && tuple_ready;
-    end_fire = tuple_fire && tuple_data[SLOT_END_BIT];
+    task_fire = task_valid && task_ready_s;
+    tuple_fire = tuple_valid_s && tuple_ready;
+    end_fire = tuple_fire && tuple_data_s[SLOT_END_BIT];
 
     if (loaded && reset_acted && !rst_n) begin
       held = 0;
@@ -555,7 +616,7 @@ module walker_lane_tb;
 
     if (loaded && reset_acted && rst_n) begin
       // task port
-      if (!rst_n_before && task_valid && task_ready !== 1'b1)
+      if (!rst_n_before && task_valid && task_ready_s !== 1'b1)
         fail("task offered in the first cycle after reset was not accepted");
       if (task_fire) begin
         int t;
@@ -567,127 +628,130 @@ module walker_lane_tb;
           accepted_count++;
           walk_task = t;
         end
-        if (ctl_walks >= 4'(NUM_CONTEXTS)) fail($sformatf("task accepted while %0d walks are held", ctl_walks));
+        if (ctl_walks_s >= 4'(NUM_CONTEXTS)) fail($sformatf("task accepted while %0d walks are held", ctl_walks_s));
         last_progress = cycle;
       end
-      if (ctl_task_reserved !== (task_fire && is_reserved(task_opcode, task_depth, task_opmask)))
-        fail($sformatf("ctl_task_reserved %b with task handshake %b", ctl_task_reserved, task_fire));
+      if (ctl_task_reserved_s !== (task_fire && is_reserved(task_opcode, task_depth, task_opmask)))
+        fail($sformatf("ctl_task_reserved %b with task handshake %b", ctl_task_reserved_s, task_fire));
       if (task_fire && is_reserved(task_opcode, task_depth, task_opmask)) reserved_accepted++;
-      if (task_valid && !task_ready && accepted_count < task_count) ready_fell = 1'b1;
-      if (ctl_walks > 4'(NUM_CONTEXTS)) fail($sformatf("ctl_walks reads %0d", ctl_walks));
-      if (int'(ctl_walks) != held) fail($sformatf("ctl_walks reads %0d with %0d tasks held", ctl_walks, held));
-      if (task_ready !== (ctl_walks < 4'(NUM_CONTEXTS))) fail($sformatf("task_ready %b with %0d walks held", task_ready, ctl_walks));
+      if (task_valid && !task_ready_s && accepted_count < task_count) ready_fell = 1'b1;
+      if (ctl_walks_s > 4'(NUM_CONTEXTS)) fail($sformatf("ctl_walks reads %0d", ctl_walks_s));
+      if (int'(ctl_walks_s) != held) fail($sformatf("ctl_walks reads %0d with %0d tasks held", ctl_walks_s, held));
+      if (task_ready_s !== (ctl_walks_s < 4'(NUM_CONTEXTS))) fail($sformatf("task_ready %b with %0d walks held", task_ready_s, ctl_walks_s));
 
       // tuple port
       if (tuple_fire) begin
         logic [7:0] tag;
         int t;
-        tag = tuple_data[SLOT_TAG_LSB +: TAG_W];
+        tag = tuple_data_s[SLOT_TAG_LSB +: TAG_W];
         t = tag_task[tag];
         slots_received++;
         last_progress = cycle;
         if (t < 0) begin
-          fail($sformatf("slot with unknown tag: %s", slot_text(tuple_data)));
+          fail($sformatf("slot with unknown tag: %s", slot_text(tuple_data_s)));
         end else if (!accepted[t]) begin
-          fail($sformatf("slot before its task was accepted: %s", slot_text(tuple_data)));
+          fail($sformatf("slot before its task was accepted: %s", slot_text(tuple_data_s)));
         end else if (aborted[t]) begin
-          fail($sformatf("slot of a task cut by reset: %s", slot_text(tuple_data)));
+          fail($sformatf("slot of a task cut by reset: %s", slot_text(tuple_data_s)));
         end else if (completed[t]) begin
-          fail($sformatf("slot after the end of its task: %s", slot_text(tuple_data)));
-        end else if (tuple_data !== expected[task_first[t] + next_slot[t]]) begin
-          fail($sformatf("task %0d slot %0d\n  got      %s\n  expected %s", t, next_slot[t], slot_text(tuple_data),
+          fail($sformatf("slot after the end of its task: %s", slot_text(tuple_data_s)));
+        end else if (tuple_data_s !== expected[task_first[t] + next_slot[t]]) begin
+          fail($sformatf("task %0d slot %0d\n  got      %s\n  expected %s", t, next_slot[t], slot_text(tuple_data_s),
                          slot_text(expected[task_first[t] + next_slot[t]])));
           next_slot[t]++;
         end else begin
           next_slot[t]++;
-          if (tuple_data[SLOT_END_BIT]) begin
+          if (tuple_data_s[SLOT_END_BIT]) begin
             completed[t] = 1'b1;
             completed_count++;
           end
         end
       end
-      if (ctl_task_done !== end_fire) fail($sformatf("ctl_task_done %b with end-only slot handshake %b", ctl_task_done, end_fire));
+      if (ctl_task_done_s !== end_fire) fail($sformatf("ctl_task_done %b with end-only slot handshake %b", ctl_task_done_s, end_fire));
 
       // throughput accounting
-      if ((ctl_lost_window + ctl_lost_probe + ctl_lost_emit) > 1)
+      if ((ctl_lost_window_s + ctl_lost_probe_s + ctl_lost_emit_s) > 1)
         fail("a lost cycle charged to more than one cause");
-      if ((ctl_lost_window || ctl_lost_probe || ctl_lost_emit) && !ctl_counted) fail("a lost cycle that is not counted");
-      if ((ctl_lost_window || ctl_lost_probe || ctl_lost_emit) && ctl_step) fail("a cycle both lost and stepping");
-      if (ctl_counted && !ctl_step && !(ctl_lost_window || ctl_lost_probe || ctl_lost_emit))
+      if ((ctl_lost_window_s || ctl_lost_probe_s || ctl_lost_emit_s) && !ctl_counted_s) fail("a lost cycle that is not counted");
+      if ((ctl_lost_window_s || ctl_lost_probe_s || ctl_lost_emit_s) && ctl_step_s) fail("a cycle both lost and stepping");
+      if (ctl_counted_s && !ctl_step_s && !(ctl_lost_window_s || ctl_lost_probe_s || ctl_lost_emit_s))
         fail("a counted cycle with neither a step nor a cause");
-      if (ctl_counted && runs_pending) fail("a cycle counted while a run is still arriving");
-      if (ctl_counted) counted++;
-      if (ctl_counted && ctl_step) steps++;
-      if (!ctl_counted && ctl_step) uncounted_steps++;
-      if (ctl_lost_window) lost_window++;
-      if (ctl_lost_probe) lost_probe++;
-      if (ctl_lost_emit) lost_emit++;
-      if (ctl_walks != 0) busy++;
-      if (ctl_step) walk_steps[walk_task]++;
-      if (ctl_counted) walk_counted[walk_task]++;
-      if (ctl_lost_window) walk_lost_window[walk_task]++;
-      if (ctl_lost_probe) walk_lost_probe[walk_task]++;
-      if (seg_rsp_valid || (seg_req_valid && seg_req_ready)) last_progress = cycle;
+      if (ctl_counted_s && runs_pending) fail("a cycle counted while a run is still arriving");
+      if (ctl_counted_s) counted++;
+      if (ctl_counted_s && ctl_step_s) steps++;
+      if (!ctl_counted_s && ctl_step_s) uncounted_steps++;
+      if (ctl_lost_window_s) lost_window++;
+      if (ctl_lost_probe_s) lost_probe++;
+      if (ctl_lost_emit_s) lost_emit++;
+      if (ctl_walks_s != 0) busy++;
+      if (ctl_step_s) walk_steps[walk_task]++;
+      if (ctl_counted_s) walk_counted[walk_task]++;
+      if (ctl_lost_window_s) walk_lost_window[walk_task]++;
+      if (ctl_lost_probe_s) walk_lost_probe[walk_task]++;
+      if (seg_rsp_valid || (seg_req_valid_s && seg_req_ready)) last_progress = cycle;
 
       held = held + int'(task_fire) - int'(end_fire);
       lane_idle <= held == 0;
 
       // contexts held back by the hold
       if (flags[FLAG_HOLD] && cycles_since_reset == case_parameter - 1) begin
-        if (accepted_count != NUM_CONTEXTS || ctl_walks != 4'(NUM_CONTEXTS) || task_ready !== 1'b0)
+        if (accepted_count != NUM_CONTEXTS || ctl_walks_s != 4'(NUM_CONTEXTS) || task_ready_s !== 1'b0)
           fail($sformatf("after the hold: %0d tasks accepted, ctl_walks %0d, task_ready %b; expected %0d, %0d, 0",
-                         accepted_count, ctl_walks, task_ready, NUM_CONTEXTS, NUM_CONTEXTS));
+                         accepted_count, ctl_walks_s, task_ready_s, NUM_CONTEXTS, NUM_CONTEXTS));
       end
     end
 
     if (trace)
       $display("%0d rst %b task %b%b tag %0d tuple %b%b tag %0d end %b req %b%b op %0d pos %h count %0d rsp %b%b op %0d walks %0d done %b reserved %b step %b counted %b lost %b%b%b",
-               cycle, rst_n, task_valid, task_ready, task_tag, tuple_valid, tuple_ready, tuple_data[SLOT_TAG_LSB +: TAG_W],
-               tuple_data[SLOT_END_BIT], seg_req_valid, seg_req_ready, seg_req_operand, seg_req_pos, seg_req_count,
-               seg_rsp_valid, seg_rsp_last, seg_rsp_operand, ctl_walks, ctl_task_done, ctl_task_reserved, ctl_step,
-               ctl_counted, ctl_lost_window, ctl_lost_probe, ctl_lost_emit);
+               cycle, rst_n, task_valid, task_ready_s, task_tag, tuple_valid_s, tuple_ready, tuple_data_s[SLOT_TAG_LSB +: TAG_W],
+               tuple_data_s[SLOT_END_BIT], seg_req_valid_s, seg_req_ready, seg_req_operand_s, seg_req_pos_s, seg_req_count_s,
+               seg_rsp_valid, seg_rsp_last, seg_rsp_operand, ctl_walks_s, ctl_task_done_s, ctl_task_reserved_s, ctl_step_s,
+               ctl_counted_s, ctl_lost_window_s, ctl_lost_probe_s, ctl_lost_emit_s);
     if (loaded && reset_acted && !rst_n) last_progress = cycle;
     rst_n_before = rst_n;
   end
 
   // port rules
-  assert property (@(posedge clk_core) disable iff (!reset_acted) !rst_n |-> !(task_valid && task_ready))
+  // checked at the sample point, where the ports and the bench's own reset copy are settled
+  assert property (@(posedge sample_clock) disable iff (!reset_acted) !rst_n |-> !(task_valid && task_ready))
     else fail("task handshake while rst_n is low");
-  assert property (@(posedge clk_core) disable iff (!reset_acted) !rst_n |-> !(tuple_valid && tuple_ready))
+  assert property (@(posedge sample_clock) disable iff (!reset_acted) !rst_n |-> !(tuple_valid && tuple_ready))
     else fail("tuple handshake while rst_n is low");
-  assert property (@(posedge clk_core) disable iff (!reset_acted) !rst_n |-> !(seg_req_valid && seg_req_ready))
+  assert property (@(posedge sample_clock) disable iff (!reset_acted) !rst_n |-> !(seg_req_valid && seg_req_ready))
     else fail("run request handshake while rst_n is low");
-  assert property (@(posedge clk_core) disable iff (!checking) tuple_valid && !tuple_ready |=> tuple_valid && $stable(tuple_data))
+  assert property (@(posedge sample_clock) disable iff (!checking) tuple_valid && !tuple_ready |=> tuple_valid && $stable(tuple_data))
     else fail("tuple_data changed or tuple_valid fell before tuple_ready");
-  assert property (@(posedge clk_core) disable iff (!checking)
+  assert property (@(posedge sample_clock) disable iff (!checking)
                    seg_req_valid && !seg_req_ready |=> seg_req_valid && $stable({seg_req_operand, seg_req_level, seg_req_pos, seg_req_count}))
     else fail("run request changed or withdrawn before seg_req_ready");
-  assert property (@(posedge clk_core) disable iff (!checking) !$isunknown({task_ready, tuple_valid, seg_req_valid}))
+  assert property (@(posedge sample_clock) disable iff (!checking) !$isunknown({task_ready, tuple_valid, seg_req_valid}))
     else fail("task_ready, tuple_valid or seg_req_valid unknown after reset");
-  assert property (@(posedge clk_core) disable iff (!checking) tuple_valid |-> !$isunknown(tuple_data))
+  assert property (@(posedge sample_clock) disable iff (!checking) tuple_valid |-> !$isunknown(tuple_data))
     else fail("tuple_data unknown while valid");
 
   // sequence
-  // rst_n and the run flags change on the falling edge, half a cycle away from every sampling edge
+  // The reset port changes 100 ps after an edge like the other inputs. The run is followed at the sample
+  // point, after every process of the rising edge has updated the counters.
   initial begin
     wait (loaded);
     repeat (RESET_CYCLES + 4) @(posedge clk_core);
-    @(negedge clk_core);
+    #100ps;
     rst_port_n = 1'b1;
 
     if (flags[FLAG_RESET]) begin
       wait (accepted_count >= reset_after_tasks && slots_received >= case_parameter);
-      @(negedge clk_core);
+      #100ps;
       if (completed_count >= reset_after_tasks) fail("the reset found no walk in flight");
       $display("reset at cycle %0d after %0d slots, %0d tasks done", cycle, slots_received, completed_count);
       rst_port_n = 1'b0;
       release_all = 1'b1;
-      repeat (RESET_CYCLES) @(negedge clk_core);
+      repeat (RESET_CYCLES) @(posedge clk_core);
+      #100ps;
       rst_port_n = 1'b1;
     end
 
     while (completed_count + aborted_count < task_count || send_index < task_count) begin
-      @(posedge clk_core);
+      @(posedge sample_clock);
       if (cycle > MAX_CYCLES) begin
         fail($sformatf("watchdog: %0d cycles, %0d of %0d tasks done", cycle, completed_count, task_count));
         break;
@@ -700,9 +764,8 @@ module walker_lane_tb;
     end
 
     // drain
-    @(negedge clk_core);
     finished = 1'b1;
-    repeat (16) @(posedge clk_core);
+    repeat (16) @(posedge sample_clock);
     if (tuple_valid !== 1'b0) fail("tuple_valid high after the last task ended");
     if (seg_req_valid !== 1'b0 || outstanding != 0 || queue_count != 0) fail("run requests left after the last task ended");
     if (ctl_walks !== 4'd0) fail($sformatf("ctl_walks reads %0d after the last task ended", ctl_walks));
