@@ -66,7 +66,7 @@ Pins                                            Edge   Range along the edge
 ``seg_*``                                       north  2 to 89
 ==============================================  =====  ====================
 
-Signal pins are on M5, where the top's router reaches them from the bands.
+Signal pins are on M5, where the top's router reaches them from the bands. Each pin stands at least 0.2 um clear of the M5 supply straps (a VDD and VSS pair every 5.4 um), so that the router reaches it beside the strap. The pin positions are kept in the lane's pin file (``flow/lane/pin_placement.tcl``, made by ``make lane-pin-file`` from the base revision's pin stage), which the pin stage reads for both revisions, so the final revision keeps the outline and every pin of the base. The route stage stops on any pin within three routing pitches of a strap.
 
 Lane port budgets
 -----------------

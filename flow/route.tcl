@@ -54,7 +54,8 @@ check_placement -verbose
 global_route -congestion_report_file $reports.congestion.rpt
 
 # detailed route
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M1 -top_routing_layer M5
+# The router keeps off M1, where its patches beside a cell's via widen the pin and break V0.M1.AUX.3.
+detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 
 # Fill goes in after routing, as it carries no metal but the rails, so the repairs above kept the free sites.
 # Every row is filled, because an n-well that reaches no tap fails the layout check.

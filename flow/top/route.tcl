@@ -28,7 +28,8 @@ report_worst_slack -max -digits 1 > $reports.global.txt
 report_worst_slack -min -digits 1 >> $reports.global.txt
 
 # detailed route
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+# The router keeps off M1, where its patches beside a cell's via widen the pin and break V0.M1.AUX.3.
+detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # Fill goes in after routing, as it carries no metal but the rails, so the repairs above kept the free sites.
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
