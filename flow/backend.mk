@@ -7,10 +7,11 @@ SHRINK_PICTURE = convert -resize 600x -colors 64
 LANE = $(BUILD)/walker_lane
 LANE_FINAL = $(LANE)/final
 KIT = $(FLOW_HOME)/platforms/asap7
-BACKEND_STAGES = cts/1_stitch cts/2_cts route/1_route
+BACKEND_STAGES = cts/1_stitch cts/2_cts route/1_route route/2_eco
 $(LANE)/cts/1_stitch.input = $(LANE)/place/8_repair.odb
 $(LANE)/cts/2_cts.input = $(LANE)/cts/1_stitch.odb
 $(LANE)/route/1_route.input = $(LANE)/cts/2_cts.odb
+$(LANE)/route/2_eco.input = $(LANE)/route/1_route.odb
 
 define backend_stage
 $(LANE)/$(1).hash: $(call stage_inputs,$(LANE)/$(1),walker_lane) FORCE
@@ -21,8 +22,8 @@ $(LANE)/$(1).odb: $(LANE)/$(1).hash
 endef
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
 
-# final DEF, netlist and reports from the routed database
-$(LANE_FINAL)/walker_lane.input = $(LANE)/route/1_route.odb
+# final DEF, netlist and reports from the routed database after its ECO stage
+$(LANE_FINAL)/walker_lane.input = $(LANE)/route/2_eco.odb
 $(LANE_FINAL)/walker_lane.hash: $($(LANE_FINAL)/walker_lane.input) flow/load.tcl flow/lane/settings.tcl \
   constraints/walker_lane.func.sdc flow/finish.tcl FORCE
 	$(call update_hash,$(walker_lane_LAYOUT_ENV))
@@ -44,12 +45,12 @@ $(LANE_FINAL)/walker_lane.gds: $(LANE_FINAL)/walker_lane.def scripts/merge_gds.p
 $(LANE_FINAL)/views.sdc: constraints/walker_lane.func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(LANE_FINAL)/walker_lane_%.hash: $(LANE)/route/1_route.odb $(LANE_FINAL)/views.sdc flow/final_views.tcl \
+$(LANE_FINAL)/walker_lane_%.hash: $(LANE)/route/2_eco.odb $(LANE_FINAL)/views.sdc flow/final_views.tcl \
   flow/load.tcl flow/lane/settings.tcl FORCE
 	$(call update_hash,$*)
 $(LANE_FINAL)/walker_lane_%.lib: $(LANE_FINAL)/walker_lane_%.hash
 	$(walker_lane_LAYOUT_ENV) FLOW_SDC=$(LANE_FINAL)/views.sdc FLOW_CORNERS=$(call view_corner,$*) \
-	  FLOW_IN=$(LANE)/route/1_route.odb FLOW_OUT=$@ $(if $(filter ss,$*),FLOW_LEF=$(LANE_FINAL)/walker_lane.lef) \
+	  FLOW_IN=$(LANE)/route/2_eco.odb FLOW_OUT=$@ $(if $(filter ss,$*),FLOW_LEF=$(LANE_FINAL)/walker_lane.lef) \
 	  $(LAYOUT) -log $(LANE_FINAL)/walker_lane_$*.log flow/final_views.tcl > /dev/null
 $(LANE_FINAL)/walker_lane.lef: $(LANE_FINAL)/walker_lane_ss.lib ;
 
