@@ -132,9 +132,9 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_CI = build/signoff/ci
 .PHONY: ci-signoff-lane ci-signoff-top ci-early-lane ci-early-top
 ci-signoff-lane:
-	signoff run signoff/walker_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane
+	signoff run signoff/walker_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane
 ci-signoff-top:
-	signoff run signoff/fiber_walker.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/fiber_walker
+	signoff run signoff/fiber_walker.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/fiber_walker
 ci-early-lane: $(LANE_PLACED).odb
 	signoff run signoff/walker_lane.toml --early $(LANE_PLACED).def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane.early
 ci-early-top: $(BUILD)/fiber_walker/synth/fiber_walker.v views

@@ -147,7 +147,7 @@ Reference model
 Test plan
 ---------
 
-The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar and the merge around one ``walker_lane``. Its crossbar answers run requests in order, one entry per cycle, from the memory image of the case. It checks every slot against the expected slots of its tag, and it checks the rules of the sections "Reading the operands", "Lane behaviour" and "Throughput" in every cycle of every run, once the first reset has acted. At the end of every run without a reset it compares the number of steps with the reference model's. Where no advance moves a head by four entries or more, the smallest window that the lane accepts, it allows a step fewer only for a level that ends on an advance, and it expects no cycle lost to a probe. Where ``tuple_ready`` stays high, it expects no cycle lost to a full emitter. In the random runs the task port changes three quarters into the cycle, so a lane that samples it other than on the rising edge takes a wrong task. The run ``run_boundary`` sends one task at a time and judges every walk on its own: its steps, a probe in every walk that has to skip past a window of twelve in a resident run, and a bound on the cycles lost to the empty window, which a search keeps to the refill after each far advance. Every run takes its case with ``+case=NAME`` (or ``+test=workload``) and its random stream with ``+seed=N``. ``+union`` makes opcode 1 union for the final revision, whose cases are written with ``--union``. The last column names the finding of the Design review document that a run covers.
+The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar and the merge around one ``walker_lane``. Its crossbar answers run requests in order, one entry per cycle, from the memory image of the case. It checks every slot against the expected slots of its tag, and it checks the rules of the sections "Reading the operands", "Lane behaviour" and "Throughput" in every cycle of every run, once the first reset has acted. At the end of every run without a reset it compares the number of steps with the reference model's. Where no advance moves a head by four entries or more, the smallest window that the lane accepts, it allows a step fewer only for a level that ends on an advance, and it expects no cycle lost to a probe. Where ``tuple_ready`` stays high, it expects no cycle lost to a full emitter. The testbench judges copies of the lane's outputs taken 100 ps before each rising edge and changes its inputs 100 ps after it, so that no result depends on the simulator's order of processes at the edge. In the random runs the task port changes three quarters into the cycle instead, so a lane that samples it other than on the rising edge takes a wrong task. The run ``run_boundary`` sends one task at a time and judges every walk on its own: its steps, a probe in every walk that has to skip past a window of twelve in a resident run, and a bound on the cycles lost to the empty window, which a search keeps to the refill after each far advance. Every run takes its case with ``+case=NAME`` (or ``+test=workload``) and its random stream with ``+seed=N``. ``+union`` makes opcode 1 union for the final revision, whose cases are written with ``--union``. The last column names the finding of the Design review document that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +225,8 @@ The top testbench ``tb/top/fiber_walker_tb.sv`` covers the findings that lie out
      - R7
 
 The lane's own RTL asserts that each galloping probe returns its verdict within 5 cycles. The testbenches check the ports only.
+
+Revisions and RTL freeze
+------------------------
+
+The base revision's RTL is frozen at commit e48ea40, the RTL from which both levels are routed and taken through their whole sign-off runs. From the freeze on, an RTL change needs a reason from a sign-off report, a finding of the Design review document or a failing test, and the reason is stated in its commit. The final revision adds union mode in the same lane outline and with the same pin positions, which the Floorplan document, section "Lane", sets for both revisions.
