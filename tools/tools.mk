@@ -34,3 +34,10 @@ $(BUILD)/walker_lane/equiv/report.json: $(BUILD)/walker_lane/place/8_repair.odb
 	  "budget_wall_s: 900" "threads: $(THREADS)" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.txt 2>&1
 	mv $(EQUIV_DIR)/report.new.json $@
+
+# Gate-level simulation of a netlist in four states from X, with the cell models' specify blocks off.
+# $(call simulate,FILE LISTS,TESTBENCH,PLUSARGS)
+SIMULATION_SEED ?= 1
+SIMULATION_THREADS ?= 2
+simulate = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIMULATION_THREADS) \
+  --build-threads $(SIMULATION_THREADS) --seed $(SIMULATION_SEED) --top $(2) $(addprefix -f ,$(1)) $(3)
