@@ -152,9 +152,13 @@ include flow/backend.mk
 # the project's own figures of both levels: flat timing, utilization, SLVT share, port skew and insertion delay
 include flow/handoff.mk
 
+# scan shift through every chain and the reset X check, on the final netlists of both levels
+include flow/scan_sim.mk
+
 # every level from its sources to GDS and its whole sign-off, lane first
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
-	$(MAKE) handoff-figures
+	$(MAKE) handoff-figures handoff-selftest
+	$(MAKE) scan-shift xcheck scan-selftest xcheck-selftest

@@ -28,7 +28,7 @@ Software writes the level base addresses of each operand slot, then sends tasks.
 Test
 ----
 
-``test_mode`` and ``scan_en`` are high during scan shift. The block has eighteen chains. Chains 0 to 15 run on ``clk_core`` and each passes through one lane chain, chain 16 runs on ``clk_cfg`` and chain 17 on ``clk_noc``. Every chain inverts, because the kit's scan flop has only an inverted output.
+``test_mode`` and ``scan_en`` are high during scan shift. The block has eighteen chains. Chains 0 to 15 run on ``clk_core`` and each passes through one lane chain, chain 16 runs on ``clk_cfg`` and chain 17 on ``clk_noc``. Each scan flop passes its inverted output to the next, so a chain inverts its data when it holds an odd number of flops. In the base revision's layout the lane chains hold 1,135 flops each, and top chains 0 and 16 (1,583 and 105 flops) invert, while chains 1 to 15 (1,584) and 17 (1,026) keep the polarity of ``scan_in``.
 
 Power
 -----
