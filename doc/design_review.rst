@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers with no part in it who worked concrete cases through it. Every fault that was shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan, with nothing run. Where a covering test is not yet in place, the row says so.
+The plan was reviewed against the requirements before design work began, in independent passes that had no part in writing it and that worked concrete cases through it. Every fault that was shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan, with nothing run. Where a covering test is not yet in place, the row says so.
 
 Findings
 --------
@@ -84,7 +84,7 @@ Findings
      - The top's drop analysis would count only the cache banks and its own cells, leaving out the current of the four lanes drawn through its straps.
      - medium
      - Each lane instance is loaded with its own sign-off run's power, which the sign-off command applies to a hardened block by default.
-     - The top's whole sign-off run (run record "Top, third routed sign-off"), which loads each lane with its own run's 26.98 mW and reads 1.67% of drop against the top's 2%.
+     - The top's whole sign-off run (run record "Top, fourth routed sign-off", run G), which loads each lane with its own run's 27.03 mW and reads 1.86% of drop against the top's 2%.
    * - S4
      - Steps made through the fill bypass while a run is still arriving were counted, while their cycles were not, so the R1 pair could read above 1.0.
      - high

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at one level, with the RTL of its time. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers (the DRC deck judged none in every routed run). The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
+Each row is one run of the flow at one level, with the RTL of its time. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
 
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps  Overflow  DRC  Area um2
@@ -21,9 +21,13 @@ latest top                     top    repair         -456.4  -1,620      +3.8   
 `top_second_route`_            top    sign-off       +101.6  0           +3.9     0         0    57,833
 `top_third_route`_             top    sign-off       +80.0   0           +11.4    0         0    59,712
 `lane_stacked_macros`_         lane   sign-off       +41.7   0           +12.4    0         0    --
+`lane_pins_and_eco`_ (B)       lane   sign-off       +37.5   0           +13.4    0         0    7,339
+`lane_pins_and_eco`_ (C)       lane   sign-off       +35.8   0           +12.5    0         0    7,339
+`lane_pins_and_eco`_ (E)       lane   sign-off       +35.8   0           +12.5    0         0    7,335
+`top_fourth_route`_            top    sign-off       +52.8   0           +10.8    0         0    59,176
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 
-For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top: in the first 27 of its 181 windows of run 3 it judged 92 markers beyond those of stock blocks. The routed top is pictured in ``fiber_walker_routed.png``.
+For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed top is pictured in ``fiber_walker_routed.png``.
 
 The latest runs are pictured in ``walker_lane_placed.png`` and ``fiber_walker_placed.png`` (``make pictures``), and the routed lane in ``walker_lane_routed.png``.
 
@@ -36,8 +40,10 @@ The latest runs are pictured in ``walker_lane_placed.png`` and ``fiber_walker_pl
 .. _lane_routed_signoff: lane_routed_signoff.rst
 .. _top_first_route: top_first_route.rst
 .. _lane_stacked_macros: lane_stacked_macros.rst
+.. _lane_pins_and_eco: lane_pins_and_eco.rst
+.. _top_fourth_route: top_fourth_route.rst
 
 .. _top_second_route: top_second_route.rst
 .. _top_third_route: top_third_route.rst
 
-The project's own figures (flat timing across the levels, utilization as planned, SLVT share, port skew and insertion delay) are in ``handoff_figures.rst``.
+The project's own figures (flat timing across the levels, utilization as planned, SLVT share, port skew and insertion delay) are in ``handoff_figures.rst``, and the gate-level shift and reset simulations in ``scan_and_reset_sim.rst``.

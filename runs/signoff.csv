@@ -10,7 +10,7 @@ fiber_walker,exceptions,12
 fiber_walker,hold_slack_ns,0.010832
 fiber_walker,max_delays_ns,1
 fiber_walker,period_ns,1.176
-fiber_walker,power_mw,57.2086
+fiber_walker,power_mw,165.339
 fiber_walker,setup_slack_ns,0.05281
 fiber_walker,synth_cells,20037
 fiber_walker,timed_endpoints,38702
