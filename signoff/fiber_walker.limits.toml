@@ -108,3 +108,8 @@ min = 4.0
 [[goal]]
 figure = "bench_lane_steps_per_cycle"
 min = 1.0
+
+# top outline at RTL freeze, kept for both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 93500

@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_lane_steps_per_cycle"
 min = 1.0
+
+# lane outline at RTL freeze: 50% utilization of the base revision, kept for the final revision
+[[goal]]
+figure = "die_area_um2"
+min = 11800
+max = 11912
