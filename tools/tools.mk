@@ -4,7 +4,8 @@ THREADS ?= 8
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT = FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_LOG_CHECK = python3 tools/check_logs.py
 
 # slow corner libraries of the netlist's cells, for the reference and the proof
