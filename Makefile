@@ -1,16 +1,25 @@
 BUILD = build
+REVISION_FINAL = $(BUILD)/revision_final
 STAGES = 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair
 
 # sources and macros of each level
 walker_lane_DIR = lane
+walker_lane_MODULE = walker_lane
 walker_lane_SOURCES = rtl/common/fw_pkg.sv $(sort $(wildcard rtl/lane/*.sv)) \
   rtl/common/seg_buffer_ram.sv rtl/common/pos_stack_ram.sv rtl/common/clock_gate.sv
 walker_lane_MACROS = fakeram7_128x64 fakeram7_64x256
+
+# The final revision's lane is its own configuration of the same module, from the patched sources.
+walker_lane_final_DIR = lane
+walker_lane_final_MODULE = walker_lane
+walker_lane_final_SOURCES = $(addprefix $(REVISION_FINAL)/,$(walker_lane_SOURCES))
+walker_lane_final_MACROS = $(walker_lane_MACROS)
 
 fiber_walker_DIR = top
 fiber_walker_SOURCES = rtl/common/fw_pkg.sv $(sort $(wildcard rtl/top/*.sv)) rtl/lane/walker_lane.sv \
   rtl/common/cache_bank_ram.sv rtl/common/reset_sync.sv rtl/common/clock_gate.sv
 fiber_walker_MACROS = fakeram_256x64
+fiber_walker_MODULE = fiber_walker
 fiber_walker_BLOCK = walker_lane
 LANE_VIEWS = $(BUILD)/walker_lane/views
 fiber_walker_BLOCK_FILES = $(LANE_VIEWS)/walker_lane.lef $(LANE_VIEWS)/walker_lane_ss.lib $(LANE_VIEWS)/walker_lane_ff.lib
@@ -38,20 +47,20 @@ FORCE:
 
 define level_rules
 # synthesis
-$(BUILD)/$(1)/synth/$(1).hash: $($(1)_SOURCES) constraints/$(1).func.sdc tools/synth.tcl $(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) FORCE
-	$$(call update_hash,$(1) $($(1)_MACROS))
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/$(1).hash
+$(BUILD)/$(1)/synth/$($(1)_MODULE).hash: $($(1)_SOURCES) constraints/$($(1)_MODULE).func.sdc tools/synth.tcl $(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) FORCE
+	$$(call update_hash,$($(1)_MODULE) $($(1)_MACROS))
+$(BUILD)/$(1)/synth/$($(1)_MODULE).v: $(BUILD)/$(1)/synth/$($(1)_MODULE).hash
 	rm -rf $$(@D)/stages
-	TOP=$(1) OUT=$$(@D) SOURCES="$($(1)_SOURCES)" SDC=constraints/$(1).func.sdc THREADS=$(THREADS) \
+	TOP=$($(1)_MODULE) OUT=$$(@D) SOURCES="$($(1)_SOURCES)" SDC=constraints/$($(1)_MODULE).func.sdc THREADS=$(THREADS) \
 	  MACROS="$($(1)_MACROS)" BLOCK=$($(1)_BLOCK) BLOCK_LIB=$(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) \
 	  $$(SYNTHESIZE) > $$(@D)/synth.log 2>&1
 	mv $$(@D)/synth.v $$@
 
 # layout stages, each from the database of the one before
-$(1)_LAYOUT_ENV = FLOW_LEVEL=$(1) FLOW_LEVEL_DIR=$($(1)_DIR) FLOW_SCRIPTS=flow FLOW_SDC=constraints/$(1).func.sdc \
+$(1)_LAYOUT_ENV = FLOW_LEVEL=$($(1)_MODULE) FLOW_LEVEL_DIR=$($(1)_DIR) FLOW_SCRIPTS=flow FLOW_SDC=constraints/$($(1)_MODULE).func.sdc \
   FLOW_MACROS="$($(1)_MACROS)" $(if $($(1)_BLOCK),FLOW_BLOCK_LEF=$(LANE_VIEWS)/walker_lane.lef \
   FLOW_BLOCK_LIB_SLOW=$(LANE_VIEWS)/walker_lane_ss.lib FLOW_BLOCK_LIB_FAST=$(LANE_VIEWS)/walker_lane_ff.lib)
-$(BUILD)/$(1)/place/1_floorplan.input = $(BUILD)/$(1)/synth/$(1).v
+$(BUILD)/$(1)/place/1_floorplan.input = $(BUILD)/$(1)/synth/$($(1)_MODULE).v
 $(BUILD)/$(1)/place/2_macros.input = $(BUILD)/$(1)/place/1_floorplan.odb
 $(BUILD)/$(1)/place/3_pins.input = $(BUILD)/$(1)/place/2_macros.odb
 $(BUILD)/$(1)/place/4_taps.input = $(BUILD)/$(1)/place/3_pins.odb
@@ -60,9 +69,10 @@ $(BUILD)/$(1)/place/6_scan.input = $(BUILD)/$(1)/place/5_pdn.odb
 $(BUILD)/$(1)/place/7_place.input = $(BUILD)/$(1)/place/6_scan.odb
 $(BUILD)/$(1)/place/8_repair.input = $(BUILD)/$(1)/place/7_place.odb
 endef
-$(foreach level,walker_lane fiber_walker,$(eval $(call level_rules,$(level))))
+LEVELS = walker_lane walker_lane_final fiber_walker
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-stage_inputs = $($(1).input) flow/load.tcl flow/$($(2)_DIR)/settings.tcl constraints/$(2).func.sdc \
+stage_inputs = $($(1).input) flow/load.tcl $(LAYOUT_HOOKS) flow/$($(2)_DIR)/settings.tcl constraints/$($(2)_MODULE).func.sdc \
   $(call stage_script,$(2),$(call stage_name,$(notdir $(1)))) $(if $($(2)_BLOCK),$(fiber_walker_BLOCK_FILES)) \
   $(wildcard flow/$($(2)_DIR)/pin_placement.tcl)
 
@@ -73,7 +83,7 @@ $(BUILD)/$(1)/place/$(2).odb: $(BUILD)/$(1)/place/$(2).hash
 	$$($(1)_LAYOUT_ENV) FLOW_IN=$$($$(basename $$@).input) FLOW_OUT=$$@ \
 	  $$(LAYOUT) -log $(BUILD)/$(1)/place/$(2).log $(call stage_script,$(1),$(call stage_name,$(2))) > /dev/null
 endef
-$(foreach level,walker_lane fiber_walker,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # lane views for the top, one corner a session, from constraints without the port drivers
 $(LANE_VIEWS)/views.sdc: constraints/walker_lane.func.sdc
@@ -144,6 +154,18 @@ ci-early-top: $(BUILD)/fiber_walker/synth/fiber_walker.v views
 .PHONY: test
 test:
 	bash scripts/run_tests.sh
+
+# The final revision's sources: the base RTL and testbenches with the union patches of eco/union applied,
+# in a copy under build/, so that the base revision stays as it is signed off.
+UNION_PATCHES = $(sort $(wildcard eco/union/*.patch))
+$(REVISION_FINAL)/applied: $(UNION_PATCHES) $(shell find rtl tb -type f)
+	rm -rf $(REVISION_FINAL) && mkdir -p $(REVISION_FINAL)
+	cp -r rtl tb $(REVISION_FINAL)/
+	for patch in $(UNION_PATCHES) ; do patch -p1 --no-backup-if-mismatch -d $(REVISION_FINAL) < $$patch || exit 1 ; done
+	touch $@
+$(walker_lane_final_SOURCES): $(REVISION_FINAL)/applied ;
+final-sources: $(REVISION_FINAL)/applied
+.PHONY: final-sources
 
 # clock tree, routing, GDS and hand-off views of both levels
 include flow/backend.mk

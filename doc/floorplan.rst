@@ -119,9 +119,9 @@ Lane signals and clocks use M2 to M5, and the top's M2 to M7. The lane's abstrac
 Scan
 ----
 
-After the power grid every flop (``DFFHQNx1`` to ``x3``) is swapped for the scan flop of the same drive and threshold (``SDFHx1`` to ``x3``), with SE on ``scan_en``. Both have only an inverted output, which feeds the next flop's scan input, so a chain inverts its data when it holds an odd number of flops. The chains are stitched by location on the placed and repaired database, before the clock tree (``flow/stitch.tcl``, and ``flow/top/stitch.tcl`` at the top, where each core chain runs through its top segment into one lane chain). The lane has four chains, and the top eighteen: sixteen on ``clk_core``, each a top segment followed by one lane chain, one on ``clk_cfg`` and one on ``clk_noc``. No chain mixes clocks or ends on a synchronizer's first stage. The project's own gate-level shift simulation (``make scan-shift``, with ``make scan-selftest`` on broken copies) drives every chain of the routed netlists at both levels, and ``make xcheck`` holds the control outputs to known values after reset in a four-state simulation from X. Their results are in the run record "Scan shift and reset X check on the final netlists".
+After the power grid every flop (``DFFHQNx1`` to ``x3``) is swapped for the scan flop of the same drive and threshold (``SDFHx1`` to ``x3``), with SE on ``scan_en``. Both have only an inverted output, which feeds the next flop's scan input, so a chain inverts its data when it holds an odd number of flops. The chains are stitched by location on the placed and repaired database, before the clock tree (``flow/stitch.tcl``, and ``flow/top/stitch.tcl`` at the top). The lane has four chains, and the top eighteen: sixteen on ``clk_core``, one on ``clk_cfg`` and one on ``clk_noc``. A core chain keeps the connection of the RTL from its ``scan_in`` port into one lane chain, and its top segment follows the lane's ``scan_out`` and ends on a buffer that drives the top's ``scan_out`` port. Every lane input is then connected as in the RTL, so equivalence proves it. The scan swap keeps each flop in its group, so the NoC stage flops stay in their fences. No chain mixes clocks or ends on a synchronizer's first stage. The project's own gate-level shift simulation (``make scan-shift``, with ``make scan-selftest`` on broken copies) drives every chain of the routed netlists at both levels, and ``make xcheck`` holds the control outputs to known values after reset in a four-state simulation from X. Their results are in the run record "Scan shift and reset X check on the final netlists".
 
 Checks
 ------
 
-``scripts/check_floorplan.py`` reads a placed DEF and the level's settings and holds them to this document: utilization (standard cells without fill, decap and taps over the core less the macros, at most 50% for the lane), macro orientation (R0 or MY), macros inside the die, apart and on their edge, no cell within 2 um of a macro, a tap within 30 um of every cell, pin edges and layers, routing layers of the settings, the scan swap, and the chains once they are stitched. ``make ci-floorplan`` runs it on the placed lane and once on ``tests/cases/floorplan_wrong_settings``, where it must fail. On the stitched layouts it traces every chain from its scan input. A chain must keep one clock and must not end on the first stage of a reset synchronizer (``stage1_n``), which the routed top of ``top_fourth_route`` passes with 18 chains. That check was seen to fail on a copy of the routed lane's DEF in which the last flop of chain 0 was renamed ``u_reset_core.stage1_n``.
+``scripts/check_floorplan.py`` reads a placed DEF and the level's settings and holds them to this document: utilization (standard cells without fill, decap and taps over the core less the macros, at most 50% for the lane), macro orientation (R0 or MY), macros inside the die, apart and on their edge, no cell within 2 um of a macro, a tap within 30 um of every cell, pin edges and layers, routing layers of the settings, the scan swap, and the chains once they are stitched. ``make ci-floorplan`` runs it on the placed lane and once on ``tests/cases/floorplan_wrong_settings``, where it must fail. On the stitched layouts it traces every chain from its scan input or from a lane's scan output. A chain must keep one clock and must not end on the first stage of a reset synchronizer (``stage1_n``), and every scan input of a lane must come from a ``scan_in`` port. The last rule fails on the routed top of ``top_fourth_route``, whose segments still ran ahead of the lane chains (16 lane scan inputs). That check was seen to fail on a copy of the routed lane's DEF in which the last flop of chain 0 was renamed ``u_reset_core.stage1_n``.

@@ -127,7 +127,7 @@ NoC pass-through (``noc_in_``, ``noc_out_``)
 Scan (``scan_``, ``test_mode``)
 -------------------------------
 
-``scan_en`` selects shift in every scan flop and opens every clock gate. ``test_mode`` is high during scan test and low in functional use. Chains 0 to 15 are on ``clk_core``, chain 16 on ``clk_cfg`` and chain 17 on ``clk_noc``. Each core chain passes through one lane chain, lane ``n`` chain ``c`` for chain ``4n + c``.
+``scan_en`` selects shift in every scan flop and opens every clock gate. ``test_mode`` is high during scan test and low in functional use. Chains 0 to 15 are on ``clk_core``, chain 16 on ``clk_cfg`` and chain 17 on ``clk_noc``. Core chain ``4n + c`` enters lane ``n`` chain ``c`` straight from its ``scan_in`` port and then passes through a segment of the top's own flops to its ``scan_out`` port. The lengths and polarities of every chain are listed in the run record "Scan shift and reset X check on the final netlists".
 
 Resets
 ------

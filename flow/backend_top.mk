@@ -65,3 +65,22 @@ runs/fiber_walker_routed.png: $(TOP_FINAL)/fiber_walker.def flow/top/picture.tcl
 signoff-top: $(TOP_HANDOFF)
 	signoff run signoff/fiber_walker.toml
 .PHONY: top-final signoff-top
+
+# The final revision's top is the base top's routed layout on the final lane's views, with the final lane's
+# GDS merged in place of the base lane's.
+TOP_FINAL_REVISION = $(BUILD)/fiber_walker_final/final
+LANE_FINAL_REVISION = $(BUILD)/walker_lane_final/final
+TOP_FINAL_REVISION_LEFS = $(filter-out $(TOP_LANE_VIEWS)/walker_lane.lef,$(TOP_LEFS)) $(LANE_FINAL_REVISION)/walker_lane.lef
+$(TOP_FINAL_REVISION)/fiber_walker.gds: $(TOP_FINAL)/fiber_walker.def $(LANE_FINAL_REVISION)/walker_lane.gds \
+  $(LANE_FINAL_REVISION)/walker_lane.lef scripts/merge_gds.py
+	@mkdir -p $(@D)
+	$(MERGE_GDS) --tech $(TOP_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_FINAL_REVISION_LEFS)) \
+	  $(addprefix --gds ,$(TOP_CELL_GDS) $(LANE_FINAL_REVISION)/walker_lane.gds) \
+	  --allow-empty 'fakeram.*' --top fiber_walker $< $(TOP_FINAL_REVISION)/partial.gds > $(TOP_FINAL_REVISION)/gds.log 2>&1
+	mv $(TOP_FINAL_REVISION)/partial.gds $@
+
+TOP_FINAL_REVISION_HANDOFF = $(TOP_HANDOFF) $(TOP_FINAL_REVISION)/fiber_walker.gds $(LANE_FINAL_HANDOFF)
+top-final-revision: $(TOP_FINAL_REVISION_HANDOFF)
+signoff-top-final-revision: $(TOP_FINAL_REVISION_HANDOFF)
+	signoff run signoff/fiber_walker_final.toml
+.PHONY: top-final-revision signoff-top-final-revision

@@ -1,74 +1,106 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/$::env(FLOW_LEVEL_DIR)/settings.tcl
 set reports [file rootname $::env(FLOW_OUT)]
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# A port whose net reaches logic gets a buffer next to the port, kept out of repair, which would take it out
-# again. The port keeps its own net, so names in the netlist stay those of the ports. The buffer stands among
-# the cells that it serves, because buffers at the pins crowded the south edge beyond what global routing could
-# carry.
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# Repairs leave nets as they are rather than sharpen their edges against crosstalk, which no sign-off limit
+# asks for and which took 13,600 buffers at the top's global route.
+repair_without_noise_cures
+
+# Repairs keep to plain buffers and inverters on the scan enable tree and elsewhere, as the clock inverters
+# belong to the clock tree.
+set_dont_use {CKINV*}
+
+# A port whose net reaches logic or a partition gets a buffer on the port's side of the net, kept out of
+# repair, which would take it out again. Clock ports are left to the tree, whose root buffer is their only
+# load. A buffer stands among the cells that it serves, because buffers at the pins crowded the lane's south
+# edge beyond what global routing could carry. A buffer of a fenced register joins its fence, since
+# legalizing would otherwise push it out of the channel.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+  set terms [$net getITerms]
+  if {[llength $terms] == 0} continue
   set bare 0
   set x 0
   set y 0
-  set terms [$net getITerms]
   foreach term $terms {
     set inst [$term getInst]
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set bare 1
     }
-    lassign [$inst getLocation] inst_x inst_y
-    set x [expr {$x + $inst_x / [llength $terms]}]
-    set y [expr {$y + $inst_y / [llength $terms]}]
+    lassign [$term getAvgXY] found term_x term_y
+    set x [expr {$x + $term_x / [llength $terms]}]
+    set y [expr {$y + $term_y / [llength $terms]}]
   }
   if {!$bare} continue
 
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
-  set inner_net [odb::dbNet_create $block port_net_$buffered]
-  foreach term $terms {
-    $term disconnect
-    $term connect $inner_net
+  foreach {pattern master} $port_buffers {
+    if {[string match $pattern [$bterm getName]]} break
   }
+  set buffer [odb::dbInst_create $block [$db findMaster $master] port_buffer_$buffered]
+  set port_net [odb::dbNet_create $block port_net_$buffered]
+  $bterm disconnect
+  $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner_net
-  } else {
-    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  # the port's own net keeps the port's name, or a netlist written from the DEF joins the two nets
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename port_side_$buffered
+    $port_net rename [$bterm getName]
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
+  foreach term $terms {
+    set group [[$term getInst] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+      break
+    }
+  }
   incr buffered
 }
 puts "port buffers: $buffered"
+if {[file exists $::env(FLOW_SCRIPTS)/$::env(FLOW_LEVEL_DIR)/noc_routing.tcl]} {
+  source $::env(FLOW_SCRIPTS)/$::env(FLOW_LEVEL_DIR)/noc_routing.tcl
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The tree builder would give the SRAMs a tree of their own, clocked well before the flops around them, so their
-# clock pins are taken off the clock and hung on the register tree once it stands.
-set macro_clocks {}
+# The SRAMs' clock pins come off the clock before the tree and hang on the register tree after it, because
+# the tree builder would give them a tree of their own, clocked well before the flops around them. A
+# partition stays on the tree as a sink, and the tree is balanced against its insertion delay.
+set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match $sram_masters [[$inst getMaster] getName]]} continue
   set term [$inst findITerm clk]
-  lappend macro_clocks [list $term [[$term getNet] getName]]
+  lappend sram_clocks [list $term [[$term getNet] getName]]
   $term disconnect
 }
 
-# Buffers only, so that a macro hung on the tree sees the clock's own polarity. The skew bound keeps the port
-# registers well inside the 5% of the period around their mean that sign-off allows.
+# Buffers only, so that an SRAM hung on a leaf sees the clock's own polarity. The skew bound keeps the
+# registers at the ports well within the 30 ps of their mean that sign-off allows.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -no_inverters -max_skew 25 -max_slew 50
 
-# leaves of the tree from each macro's clock, through buffers only, so no macro lands behind a clock gate
+# nets of the tree that drive flops, reached through buffers only, so no SRAM lands behind a clock gate
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -80,18 +112,18 @@ proc tree_leaves {net} {
       set master [[$term getInst] getMaster]
       if {[string match BUF* [$master getName]]} {
         lappend nets [[[$term getInst] findITerm Y] getNet]
-      } elseif {[string match SDFH* [$master getName]]} {
-        if {$net ni $leaves} {
-          lappend leaves $net
-        }
+      } elseif {[string match SDFH* [$master getName]] && $net ni $leaves} {
+        lappend leaves $net
       }
     }
   }
   return $leaves
 }
 
-set macro_count 0
-foreach entry $macro_clocks {
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer, on the same branch, because its clock
+# pin would load a leaf beyond the clock slew limit.
+set sram_count 0
+foreach entry $sram_clocks {
   lassign $entry term root
   lassign [$term getAvgXY] found x y
   set nearest ""
@@ -101,7 +133,7 @@ foreach entry $macro_clocks {
       lassign [$driver getAvgXY] found leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$nearest eq "" || $distance < $best} {
-        set nearest $leaf
+        set nearest $driver
         set best $distance
       }
     }
@@ -109,38 +141,32 @@ foreach entry $macro_clocks {
   if {$nearest eq ""} {
     error "no leaf of $root for [[$term getInst] getName]"
   }
-
-  # A macro's clock pin loads a leaf too much for the clock slew limit, so each macro gets a buffer of its own
-  # beside the nearest leaf buffer, on the same branch.
-  foreach driver [$nearest getITerms] {
-    if {[$driver isOutputSignal]} {
-      set leaf_buffer [$driver getInst]
-    }
-  }
-  set macro_name [[$term getInst] getName]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_count]
-  set macro_net [odb::dbNet_create $block clknet_macro_$macro_count]
-  $macro_net setSigType CLOCK
+  set leaf_buffer [$nearest getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_count]
+  set sram_net [odb::dbNet_create $block clknet_sram_$sram_count]
+  $sram_net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $macro_net
-  $term connect $macro_net
+  [$buffer findITerm Y] connect $sram_net
+  $term connect $sram_net
   $buffer setLocation {*}[$leaf_buffer getLocation]
   $buffer setPlacementStatus PLACED
-  puts "$macro_name: clkbuf_macro_$macro_count beside [$leaf_buffer getName], [expr {$best / 1000.0}] um away"
-  incr macro_count
+  puts "[[$term getInst] getName]: clkbuf_sram_$sram_count beside [$leaf_buffer getName], [expr {$best / 1000.0}] um away"
+  incr sram_count
 }
 global_connect
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now that the
-# tree stands.
+# tree stands. scan_en stays free for the shift paths, as in placement.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_skew > $reports.skew_tree.txt
 
-# repair: setup at the slow corner, hold at both
+# repair: setup at the slow corner, hold at both; the SRAMs ask 50 ps of hold at every input
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
@@ -151,13 +177,17 @@ estimate_parasitics -placement
 
 # reports
 report_clock_skew > $reports.skew.txt
-report_clock_latency -clock clk_core >> $reports.skew.txt
+foreach clock [all_clocks] {
+  report_clock_latency -clock [get_full_name $clock] >> $reports.skew.txt
+}
 report_worst_slack -max -digits 1 > $reports.slack.txt
 report_worst_slack -min -digits 1 >> $reports.slack.txt
 report_tns -digits 1 >> $reports.slack.txt
 report_design_area >> $reports.slack.txt
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports.setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports.hold.txt
+report_checks -path_delay max -group_path_count 10 -format end > $reports.setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -format end > $reports.hold_ends.txt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports.setup.txt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $reports.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
 
 write_db $::env(FLOW_OUT)

@@ -1,5 +1,6 @@
 # libraries, corners and the design of one stage
 set platform $::env(FLOW_HOME)/platforms/asap7
+source $::env(FLOW_HOOKS)
 set level $::env(FLOW_LEVEL)
 
 # lef

@@ -2,7 +2,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 
 # Every DFFHQN becomes the SDFH of the same drive and threshold, with SE on scan_en. Both have only QN, so the
 # logic is unchanged. Until the chains are stitched, each SI takes the flop's own QN, a stand-in that keeps the
-# shift path timed.
+# shift path timed. A scan flop joins its flop's group, so a fenced flop stays in its fence.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
@@ -26,6 +26,10 @@ foreach inst [$block getInsts] {
   $scan setOrient [$inst getOrient]
   $scan setLocation {*}[$inst getLocation]
   $scan setPlacementStatus [$inst getPlacementStatus]
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   odb::dbInst_destroy $inst
   $scan rename $name
   incr swapped

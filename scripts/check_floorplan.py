@@ -387,9 +387,26 @@ def check_scan(level, design, masters, cells, targets, failures):
         failures.check(own == len(flops), 'scan:chains',
                        f'not stitched yet: each of {own} scan inputs holds its own flop ({len(flops)} flops)')
         return
-    starts = [name for name, source in following.items() if source[0] == 'PIN']
+    # A chain starts at a scan input port, or at a lane's scan output, whose chain the lane's scan input
+    # port feeds as the RTL connects it.
+    def partition(inst):
+        return inst != 'PIN' and masters.get(design['components'][inst]['master'], {}).get('class') == 'BLOCK'
+
+    lane_outputs = {source for source in following.values() if partition(source[0])}
+    starts = [name for name, source in following.items() if source[0] == 'PIN' or source in lane_outputs]
     failures.check(len(starts) == targets['chains'], 'scan:chain_count',
                    f'{len(starts)} chains, planned {targets["chains"]}')
+    rewired = []
+    for inst, c in design['components'].items():
+        if not partition(inst):
+            continue
+        for pin, direction in masters[c['master']]['pins'].items():
+            if pin.startswith('scan_in') and direction == 'INPUT':
+                found = source(inst, pin)
+                if found is None or found[0] != 'PIN' or not found[1].startswith('scan_in'):
+                    rewired.append(f'{inst}/{pin}')
+    failures.check(not rewired, 'scan:lane_inputs',
+                   f'{len(rewired)} lane scan inputs not fed from a scan_in port {rewired[:2]}')
     mixed = []
     ends = []
     after = {source[0]: name for name, source in following.items() if source[0] != 'PIN'}

@@ -171,6 +171,9 @@ def trace_chains(netlist, block=None, block_chains=None):
         before = own - (segments[-1][0] if segments else 0)
         if before:
             order.append(f'{before} own flops')
+        if segments and before:
+            misses.append(f'chain {chain} holds {before} own flops ahead of {segments[-1][1]}, whose scan input '
+                          f'the RTL connects to scan_in[{chain}]')
         chains.append((length, inverts, own, ', then '.join(reversed(order)) + ' on ' + ' and '.join(sorted(clocks))))
         if len(clocks) != 1:
             misses.append(f'chain {chain} has {len(clocks)} clocks')

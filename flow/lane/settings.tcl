@@ -30,3 +30,7 @@ set scan_chains 4
 
 # placement
 set place_density 0.60
+
+# clock tree
+set port_buffers {* BUFx2_ASAP7_75t_R}
+set sram_masters fakeram*

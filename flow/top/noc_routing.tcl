@@ -12,5 +12,5 @@ foreach flop [get_cells {u_noc_stage0.*}] {
     lappend noc_nets [get_full_name [get_nets -of_objects $output]]
   }
 }
-set_net_routing -layers M6-M7 [get_nets $noc_nets]
+hold_net_layers [get_nets $noc_nets] M6-M7
 puts "NoC nets on M6 and M7: [llength $noc_nets]"

@@ -29,3 +29,7 @@ set scan_chains 18
 
 # placement
 set place_density 0.45
+
+# clock tree
+set port_buffers {noc_out_* BUFx6f_ASAP7_75t_R * BUFx2_ASAP7_75t_R}
+set sram_masters fakeram_256x64

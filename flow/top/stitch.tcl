@@ -5,72 +5,6 @@ set block [ord::get_db_block]
 
 set lanes [lsort [lmap cell [get_cells -filter "ref_name == walker_lane"] {get_full_name $cell}]]
 
-# The scan swap made new flops that joined no group, so placement left the NoC stages anywhere. They go back
-# into the fences of their channels, each bit at the height of its pin, and the repair buffers on their
-# nets come out, since those nets now cross the lanes on M6 and M7.
-set noc_buffers {}
-proc follow_buffers {net forward} {
-  upvar noc_buffers noc_buffers
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] || $inst in $noc_buffers} continue
-      set pin [[$term getMTerm] getName]
-      if {$forward && $pin eq "A"} {
-        lappend noc_buffers $inst
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {!$forward && $pin eq "Y"} {
-        lappend noc_buffers $inst
-        lappend nets [[$inst findITerm A] getNet]
-      }
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {[string match noc_* [$bterm getName]]} {
-    follow_buffers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match u_noc_stage0.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    follow_buffers [[$inst findITerm QN] getNet] 1
-  }
-}
-puts "buffers taken off the NoC nets: [llength $noc_buffers]"
-if {[llength $noc_buffers] > 0} {
-  remove_buffers [get_cells [lmap inst $noc_buffers {$inst getName}]]
-}
-
-foreach {stage side} {0 in 1 out} {
-  set region [$block findRegion u_noc_stage$stage]
-  set group [$block findGroup u_noc_stage$stage]
-  if {$group eq "NULL"} {
-    set group [odb::dbGroup_create $region u_noc_stage$stage]
-  }
-  set box [lindex [$region getBoundaries] 0]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![regexp [string map [list STAGE $stage] {^u_noc_stageSTAGE\.(data_q\\?\[(\d+)\\?\]|valid_q)}] [$inst getName] -> field bit]} continue
-    if {$field eq "valid_q"} {
-      set port noc_${side}_valid
-    } else {
-      set port "noc_${side}_data\[$bit\]"
-    }
-    set pin_box [[$block findBTerm $port] getBBox]
-    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$box yMin]), [$box yMax] - 270)}]
-    $group addInst $inst
-    $inst setLocation [expr {$centre - [[$inst getMaster] getWidth] / 2}] $y
-    incr moved
-  }
-  puts "u_noc_stage$stage: $moved flops back in their fence"
-}
-detailed_placement
-source $::env(FLOW_SCRIPTS)/top/noc_routing.tcl
-
 # clock port behind each net of the clock network, through clock gates and buffers
 proc clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -127,7 +61,7 @@ proc column_order {column} {
 }
 
 # The sixteen core segments take columns of equal count from west to east, so the segments of chains
-# 4n to 4n+3 lie nearest lane n, which they feed.
+# 4n to 4n+3 lie nearest lane n, whose chains they follow.
 set core_chains [expr {$scan_chains - 2}]
 set core_flops [lsort -integer -index 1 [dict get $domains clk_core]]
 set count [llength $core_flops]
@@ -170,15 +104,21 @@ proc port_driver {block name} {
   error "$name has no driver"
 }
 
-# stitch: a core chain starts where its scan input reaches the lane today and ends at the lane's own scan
-# input, chains 16 and 17 run from port to port
+# Stitch. A core chain keeps the RTL's connection from its scan_in port into the lane, and its top segment
+# follows the lane's scan output, with a buffer from the segment's last flop to the scan_out port, so that
+# every lane input stays as the RTL has it. Chains 16 and 17 run from port to port.
 set report [open [file rootname $::env(FLOW_OUT)].chains.txt w]
+set chain_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
   if {$chain < $core_chains} {
     set lane [$block findInst [lindex $lanes [expr {$chain / 4}]]]
-    set lane_input [$lane findITerm "scan_in\[[expr {$chain % 4}]\]"]
-    set previous [$lane_input getNet]
+    set lane_output [$lane findITerm "scan_out\[[expr {$chain % 4}]\]"]
+    set port_net [$lane_output getNet]
+    set previous [odb::dbNet_create $block "[$lane getName]_scan_out_[expr {$chain % 4}]"]
+    $lane_output disconnect
+    $lane_output connect $previous
+    set start "[$lane getName]/scan_out\[[expr {$chain % 4}]\]"
   } else {
     set input [$block findBTerm "scan_in\[$chain\]"]
     set previous [$input getNet]
@@ -186,6 +126,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
       $input connect $previous
     }
+    set start "scan_in\[$chain\]"
   }
   foreach inst $order {
     set scan_input [$inst findITerm SI]
@@ -195,9 +136,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   if {$chain < $core_chains} {
-    $lane_input disconnect
-    $lane_input connect $previous
-    set end "[$lane getName]/scan_in\[[expr {$chain % 4}]\]"
+    set last [lindex $order end]
+    set buffer [odb::dbInst_create $block $chain_buffer scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
   } else {
     # the port buffer of scan_out takes the last flop in place of its tie cell
     set buffer_input [[port_driver $block "scan_out\[$chain\]"] findITerm A]
@@ -209,12 +153,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbInst_destroy $tie_cell
       odb::dbNet_destroy $tie
     }
-    set end "scan_out\[$chain\]"
   }
-  puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] $end"
-  puts "scan chain $chain: [llength $order] flops, ends at $end"
+  puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] $start"
+  puts "scan chain $chain: [llength $order] flops after $start"
 }
 close $report
+global_connect
+detailed_placement
 
 # every flop shifts from another one or a port
 foreach inst [$block getInsts] {

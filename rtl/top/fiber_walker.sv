@@ -256,7 +256,7 @@ module fiber_walker
     .scan_out          (scan_out[15:12])
   );
 
-  // scan, the top segments are stitched in front of the lane chains after synthesis
+  // scan, each top segment is stitched behind its lane chain after synthesis
   logic [1:0] scan_in_unused;
   logic       test_mode_unused;
 
