@@ -177,10 +177,22 @@ include flow/handoff.mk
 # scan shift through every chain and the reset X check, on the final netlists of both levels
 include flow/scan_sim.mk
 
-# every level from its sources to GDS and its whole sign-off, lane first
-.PHONY: signoff
-signoff:
+# Every configuration from its sources to GDS, its whole sign-off with the figures recorded in runs/signoff.csv,
+# and the project's own checks, each level after the lanes that it holds. The thread counts are pinned, because
+# the layout repeats exactly only at a fixed count.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_RUN = signoff run --record -j $(SIGNOFF_THREADS)
+FINAL_REVISION_FIGURES = HANDOFF=$(BUILD)/handoff_final HANDOFF_LANE=$(BUILD)/walker_lane_final/final
+FINAL_REVISION_SCAN = SCAN_SIM=$(BUILD)/scan_sim_final SCAN_SIM_LANE=$(BUILD)/walker_lane_final/final/walker_lane.v
+.PHONY: signoff signoff-base signoff-final-revision
+signoff: signoff-base signoff-final-revision
+signoff-base:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) handoff-figures handoff-selftest
 	$(MAKE) scan-shift xcheck scan-selftest xcheck-selftest
+signoff-final-revision:
+	$(MAKE) signoff-lane-final-revision
+	$(MAKE) signoff-top-final-revision
+	$(MAKE) handoff-figures $(FINAL_REVISION_FIGURES)
+	$(MAKE) scan-shift xcheck $(FINAL_REVISION_SCAN)

@@ -95,3 +95,8 @@ Findings
      - medium
      - An end-only slot has slot valid 1, end of task 1 and presence mask 0, and every tuple has a nonzero mask.
      - Both testbenches check the end-only slot of every task.
+   * - L1
+     - The top RTL ties each lane's ``scan_in`` to a top ``scan_in`` port, while the stitch put the top segment in front of the lane chain. The 16 lane scan inputs were then driven from the last flop of a top segment, which equivalence cannot match to the RTL, so the top ended OPEN on equivalence and the RTL match although its logic was equal.
+     - medium
+     - Each core chain runs from its ``scan_in`` port through the lane chain, then through the top segment, to its ``scan_out`` port (``flow/top/stitch.tcl``). The floorplan check fails a lane scan input that no ``scan_in`` port feeds, and the chain trace of the shift simulation fails a chain with top flops ahead of its lane chain. Both were seen to fail on the routed top of run G.
+     - The top's whole sign-off run with equivalence and the RTL match passing on every lane input, and ``make scan-shift`` through every chain in the new order (run record "Base revision, one clean sign-off run").

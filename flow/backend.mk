@@ -78,7 +78,7 @@ runs/walker_lane_routed.png: $(BUILD)/walker_lane/final/walker_lane.def flow/pic
 
 # sign-off of each lane configuration, one whole run at a time on the machine
 signoff-lane: $(LANE_HANDOFF)
-	signoff run signoff/walker_lane.toml
+	$(SIGNOFF_RUN) signoff/walker_lane.toml
 signoff-lane-final-revision: $(LANE_FINAL_HANDOFF)
-	signoff run signoff/walker_lane_final.toml
+	$(SIGNOFF_RUN) signoff/walker_lane_final.toml
 .PHONY: lane-final lane-final-revision signoff-lane signoff-lane-final-revision

@@ -63,7 +63,7 @@ runs/fiber_walker_routed.png: $(TOP_FINAL)/fiber_walker.def flow/top/picture.tcl
 
 # sign-off of the top, one whole run at a time on the machine
 signoff-top: $(TOP_HANDOFF)
-	signoff run signoff/fiber_walker.toml
+	$(SIGNOFF_RUN) signoff/fiber_walker.toml
 .PHONY: top-final signoff-top
 
 # The final revision's top is the base top's routed layout on the final lane's views, with the final lane's
@@ -82,5 +82,5 @@ $(TOP_FINAL_REVISION)/fiber_walker.gds: $(TOP_FINAL)/fiber_walker.def $(LANE_FIN
 TOP_FINAL_REVISION_HANDOFF = $(TOP_HANDOFF) $(TOP_FINAL_REVISION)/fiber_walker.gds $(LANE_FINAL_HANDOFF)
 top-final-revision: $(TOP_FINAL_REVISION_HANDOFF)
 signoff-top-final-revision: $(TOP_FINAL_REVISION_HANDOFF)
-	signoff run signoff/fiber_walker_final.toml
+	$(SIGNOFF_RUN) signoff/fiber_walker_final.toml
 .PHONY: top-final-revision signoff-top-final-revision
