@@ -36,6 +36,8 @@ FLAG_FLOOR = 1 << 7
 FLAG_SERIAL = 1 << 8
 FLAG_NO_PROBE = 1 << 9
 
+NUM_LANES = 4
+
 # the largest and smallest window depths that the lane accepts
 WINDOW_MOST = 12
 WINDOW_FEWEST = 4
@@ -164,6 +166,11 @@ class Case:
             if not is_reserved(task, union_enabled) and task.opcode != OP_UNION:
                 walk.intersect(fibers, task.depth)
                 assert walk.steps == stats.steps, (self.name, task.tag)
+            elif task.opcode == OP_UNION and not is_reserved(task, union_enabled):
+                # a union head moves on by one entry at most, so no search starts and every level ends on a step
+                walk.steps = stats.steps
+                walk.levels = stats.levels
+                walk.longest = 1
             else:
                 walk.steps = stats.steps
                 walk.levels = stats.levels
@@ -459,7 +466,24 @@ def case_run_boundary(rng):
                 fiber = Fiber((coordinate, leaf_fiber([coordinate % 5])) for coordinate in held)
                 roots[operand] = case.forests[operand].add_root(fiber)
             case.task(roots, 2, 1 << lagging | 1 << leading, rng=rng)
+
+    # every operand skips 15 and 19 entries behind every other in a resident run
+    for lagging in range(NUM_OPERANDS):
+        for leading in range(NUM_OPERANDS):
+            if leading != lagging:
+                case.probing.add(len(case.tasks))
+                case.task(far_behind(case, lagging, leading), 1, 1 << lagging | 1 << leading, rng=rng)
     return case
+
+
+def far_behind(case, lagging, leading):
+    """Roots of a depth-1 walk in which the lagging operand has to search twice. The leading fiber
+    takes two runs, and the crossbar serves its second run after the lagging operand's only run, so
+    that run is resident whatever the order of the operands."""
+    roots = [None] * NUM_OPERANDS
+    roots[lagging] = case.forests[lagging].add_root(leaf_fiber(range(0, 254, 2)))
+    roots[leading] = case.forests[leading].add_root(leaf_fiber(list(range(127)) + [128, 160, 200]))
+    return roots
 
 
 def case_reserved(rng):
@@ -534,17 +558,22 @@ def case_contexts(rng):
     return case
 
 
-def case_reset(rng):
-    case = Case("reset", 0x2A_0000_0000, FLAG_RESET | FLAG_RANDOM_TUPLE_READY)
+def reset_traffic(case, rng, lengths, opcodes):
+    """Six depth-2 tasks on three operands, with the reset after 24 slots and three tasks."""
     case.parameter = 24
-    for index in range(6):
+    for opcode in opcodes:
         roots = []
         for operand in range(3):
-            fiber = random_tree(rng, 2, [24, 40], [0.6, 0.6], [0, 0])
+            fiber = random_tree(rng, 2, lengths, [0.6, 0.6], [0, 0])
             roots.append(case.forests[operand].add_root(fiber))
-        case.task(roots, 2, 0b0111, rng=rng)
+        case.task(roots, 2, 0b0111, opcode, rng)
     case.reset_after_tasks = 3
     return case
+
+
+def case_reset(rng):
+    case = Case("reset", 0x2A_0000_0000, FLAG_RESET | FLAG_RANDOM_TUPLE_READY)
+    return reset_traffic(case, rng, [24, 40], [OP_INTERSECT] * 6)
 
 
 def derived_tree(rng, base, keep, universe, density, offsets):
@@ -633,6 +662,26 @@ def case_top_r6(rng):
     return case
 
 
+def case_top_lanes(rng):
+    case = Case("top_lanes", 0x6C_0000_0000, FLAG_SERIAL)
+    for operand in range(NUM_OPERANDS):
+        padding_root(rng, case.forests[operand], 1)
+
+    # operand 0 searches behind operand 3, once on each lane
+    for _ in range(NUM_LANES):
+        case.probing.add(len(case.tasks))
+        case.task(far_behind(case, 0, 3), 1, 0b1001, rng=rng)
+
+    # operand 0 searches while operand 1 moves within its window, once on each lane
+    dense = case.forests[0].add_root(leaf_fiber(range(120)))
+    even = case.forests[1].add_root(leaf_fiber(range(0, 120, 2)))
+    sparse = case.forests[2].add_root(leaf_fiber(range(0, 120, 14)))
+    for _ in range(NUM_LANES):
+        case.probing.add(len(case.tasks))
+        case.task([dense, even, sparse], 1, 0b0111, rng=rng)
+    return case
+
+
 def mapped(fiber, function):
     if fiber is None:
         return None
@@ -654,6 +703,150 @@ def case_top_inval(rng, second):
     return case
 
 
+# cases of the final revision, written with union mode
+
+def nested(spec):
+    """A fiber from a dictionary of coordinates and children, or a leaf fiber from a list."""
+    if isinstance(spec, dict):
+        return Fiber((coordinate, nested(child)) for coordinate, child in sorted(spec.items()))
+    return leaf_fiber(spec)
+
+
+def directed_task(case, trees, depth, opcode=OP_UNION, rng=None):
+    roots = [None] * NUM_OPERANDS
+    for operand, tree in trees.items():
+        roots[operand] = case.forests[operand].add_root(nested(tree))
+    return case.task(roots, depth, sum(1 << operand for operand in trees), opcode, rng)
+
+
+def case_union_operands(rng):
+    case = Case("union_operands", 0x0C_0000_0800, FLAG_RANDOM_MEMORY | FLAG_RANDOM_TUPLE_READY)
+    for operand in range(NUM_OPERANDS):
+        padding_root(rng, case.forests[operand], 3)
+
+    # tuples (1, 10) 0001, (5, 20) 0011 and (5, 30) 0010
+    directed_task(case, {0: {1: [10], 5: [20]}, 1: {5: [20, 30]}}, 2, rng=rng)
+
+    # three operands whose present sets differ at every level
+    directed_task(case, {
+        1: {2: {3: [4]}, 4: {1: [8], 3: [2]}, 7: {0: [5]}},
+        2: {4: {3: [1, 2], 5: [7]}, 7: {0: [5, 6], 2: [1]}, 9: {1: [2]}},
+        3: {4: {1: [8, 9], 5: [6], 6: [0]}, 9: {1: [3]}},
+    }, 3, rng=rng)
+
+    # an empty operand, a sparse operand against 200 entries in two runs, and the specification's example
+    directed_task(case, {0: [], 1: [3, 4]}, 1, rng=rng)
+    directed_task(case, {0: [0], 1: list(range(200))}, 1, rng=rng)
+    directed_task(case, {0: [1, 2, 3], 1: [2]}, 1, rng=rng)
+    directed_task(case, {2: [2, 5, 9], 3: [5, 7, 9]}, 1, rng=rng)
+
+    # empty children below present entries, and a single operand
+    directed_task(case, {0: {3: [], 6: [2]}, 3: {3: [1], 8: []}}, 2, rng=rng)
+    directed_task(case, {2: {4: [1, 7], 9: [0]}}, 2, rng=rng)
+
+    # every mask of two to four operands at depth 2 and 3
+    for depth in (2, 3):
+        for mask in range(1, 16):
+            if bin(mask).count("1") < 2:
+                continue
+            roots = [None] * NUM_OPERANDS
+            for operand in range(NUM_OPERANDS):
+                if mask >> operand & 1:
+                    fiber = random_tree(rng, 3, [8, 6, 6], [0.5, 0.5, 0.6], [100, 0, 5000])
+                    roots[operand] = case.forests[operand].add_root(fiber, rng.getrandbits(32))
+            case.task(roots, depth, mask, OP_UNION, rng)
+    return case
+
+
+def case_union_random(rng):
+    case = Case("union_random", 0x61_0000_0000, FLAG_RANDOM_MEMORY | FLAG_RANDOM_TUPLE_READY)
+    for forest in case.forests:
+        forest.origin = [rng.randrange(1, 1 << 31) for _ in range(4)]
+    shapes = {1: ([250], [0.6]), 2: ([40, 12], [0.6, 0.6]), 3: ([10, 6, 6], [0.7, 0.6, 0.6])}
+    for operand in range(NUM_OPERANDS):
+        padding_root(rng, case.forests[operand], 3, length=2)
+    for index in range(15):
+        mask = rng.choice([mask for mask in range(1, 16) if bin(mask).count("1") >= 2 or index % 5 == 0])
+        depth = rng.randint(1, 3)
+        universe, density = shapes[depth]
+        offsets = [rng.choice((0, rng.randrange(1 << 31), (1 << 32) - universe[level])) for level in range(depth)]
+        base = random_tree(rng, depth, universe, density, offsets)
+        roots = [None] * NUM_OPERANDS
+        for operand in range(NUM_OPERANDS):
+            if mask >> operand & 1:
+                fiber = derived_tree(rng, base, rng.choice((0.95, 0.5, 0.1)), universe, density, offsets)
+                if rng.random() < 0.1:
+                    fiber = Fiber()
+                roots[operand] = case.forests[operand].add_root(fiber, rng.getrandbits(32))
+        case.task(roots, depth, mask, OP_INTERSECT if index % 3 == 2 else OP_UNION, rng)
+
+    # union descriptors that stay reserved
+    for depth, mask in ((0, 0b0011), (9, 0b0011), (15, 0b1111), (2, 0b0000)):
+        case.task([], depth, mask, OP_UNION, rng)
+    return case
+
+
+def case_union_reset(rng):
+    case = Case("union_reset", 0x2B_0000_0000, FLAG_RESET | FLAG_RANDOM_TUPLE_READY)
+    opcodes = [OP_INTERSECT if index in (1, 4) else OP_UNION for index in range(6)]
+    return reset_traffic(case, rng, [16, 24], opcodes)
+
+
+def case_union_throughput(rng):
+    case = Case("union_throughput", 0x00_2000_0000, FLAG_FLOOR)
+
+    # one step per counted cycle, with every fiber in one run and heads that reach their ends at different steps
+    case.parameter = 1000
+    for operand in range(NUM_OPERANDS):
+        padding_root(rng, case.forests[operand], 2)
+    for mask, lengths in ((0b0011, (120, 40)), (0b0111, (20, 110, 60)), (0b1111, (90, 10, 50, 120)), (0b1100, (0, 100))):
+        roots = [None] * NUM_OPERANDS
+        operands = [operand for operand in range(NUM_OPERANDS) if mask >> operand & 1]
+        for operand, length in zip(operands, lengths):
+            coordinates = sorted(rng.sample(range(3 * length), length))
+            roots[operand] = case.forests[operand].add_root(leaf_fiber(coordinates))
+        case.task(roots, 1, mask, OP_UNION, rng)
+    for mask in (0b0101, 0b1010):
+        roots = [None] * NUM_OPERANDS
+        for operand in range(NUM_OPERANDS):
+            if mask >> operand & 1:
+                fiber = random_tree(rng, 2, [12, 120], [0.6, rng.choice((0.2, 0.5, 0.8))], [0, 0])
+                roots[operand] = case.forests[operand].add_root(fiber)
+        case.task(roots, 2, mask, OP_UNION, rng)
+    return case
+
+
+def case_union_workload(rng):
+    case = Case("union_workload", 0x12_4000_0000, FLAG_FLOOR)
+
+    # Tasks 0 and 4 are union, and the top's dispatch gives both to lane 0, so that at most one lane
+    # emits on every step. The merge takes one slot of a lane per cycle, so a lane that emits on every
+    # step can't make up a cycle in which it was passed over. Its leaf fibers are kept to eight entries
+    # or fewer, so that its slots drain while it descends, and the intersect pairs match less often
+    # than in workload.
+    case.parameter = 1000
+    for index, mask in enumerate((0b0011, 0b1100, 0b0101, 0b1010, 0b0011, 0b0110, 0b1001, 0b1100)):
+        pair = [operand for operand in range(NUM_OPERANDS) if mask >> operand & 1]
+        union = index % 4 == 0
+        outer = interleaved_pair(rng, 120 if union else 24, 1 / 3)
+        fibers = (Fiber(), Fiber())
+        for side in range(2):
+            for coordinate in outer[side]:
+                inner = sorted(rng.sample(range(16), 5)) if union else []
+                fibers[side].append([coordinate, leaf_fiber(inner)])
+        for coordinate in sorted(set(outer[0]) & set(outer[1])):
+            inner = interleaved_pair(rng, 8 if union else 180, 1 / 3 if union else 1 / 4)
+            for side in range(2):
+                for entry in fibers[side]:
+                    if entry[0] == coordinate:
+                        entry[1] = leaf_fiber(inner[side])
+        roots = [None] * NUM_OPERANDS
+        for side, operand in enumerate(pair):
+            roots[operand] = case.forests[operand].add_root(Fiber(tuple(entry) for entry in fibers[side]))
+        case.task(roots, 2, mask, OP_UNION if union else OP_INTERSECT, rng)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "starve_r1": case_starve_r1,
@@ -670,8 +863,23 @@ CASES = {
     "top_r2": case_top_r2,
     "top_r3": case_top_r3,
     "top_r6": case_top_r6,
+    "top_lanes": case_top_lanes,
     "top_inval_a": lambda rng: case_top_inval(rng, False),
     "top_inval_b": lambda rng: case_top_inval(rng, True),
+}
+
+# Cases of the final revision, always written with union mode. A twin is a base case that holds opcode 1,
+# built from the base case's own stream.
+UNION_CASES = {
+    "union_operands": ("union_operands", case_union_operands),
+    "union_random": ("union_random", case_union_random),
+    "union_reset": ("union_reset", case_union_reset),
+    "union_throughput": ("union_throughput", case_union_throughput),
+    "union_workload": ("union_workload", case_union_workload),
+    "union_reserved": ("reserved", CASES["reserved"]),
+    "union_random_wide": ("random_wide", CASES["random_wide"]),
+    "union_random_deep": ("random_deep", CASES["random_deep"]),
+    "union_random_mixed": ("random_mixed", CASES["random_mixed"]),
 }
 
 
@@ -687,6 +895,15 @@ def main():
         rng.union_enabled = arguments.union
         case = builder(rng)
         case.build(rng, arguments.union)
+        case.write(os.path.join(arguments.out, case.name))
+        print(case.summary())
+
+    for name, (stream, builder) in UNION_CASES.items():
+        rng = random.Random(f"{SEED}:{stream}")
+        rng.union_enabled = True
+        case = builder(rng)
+        case.name = name
+        case.build(rng, True)
         case.write(os.path.join(arguments.out, case.name))
         print(case.summary())
 

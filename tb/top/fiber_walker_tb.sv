@@ -136,12 +136,15 @@ module fiber_walker_tb;
   int     tag_owner [256];
   int     reserved_first = 0;
   int     reserved_total = 0;
+  int     task_lane [MAX_TASKS];
+  logic [63:0] task_walk [MAX_TASKS];
 
   // case in use
   logic [63:0] meta [8];
   logic [39:0] level_base [36];
   logic [127:0] case_beats [512];
   logic [191:0] case_slots [16384];
+  logic [63:0] case_walks [256];
 
   // port-side models of the counters and interrupt status
   longint raw_done = 0;
@@ -1038,6 +1041,8 @@ module fiber_walker_tb;
     end
     $readmemh(case_path(name, "tasks.hex"), case_beats, 0, 2 * tasks - 1);
     $readmemh(case_path(name, "expect.hex"), case_slots, 0, slots - 1);
+    foreach (case_walks[index]) case_walks[index] = '1;
+    if (file_exists(case_path(name, "walks.hex"))) $readmemh(case_path(name, "walks.hex"), case_walks, 0, tasks - 1);
     if (load_image) u_memory.load(case_path(name, "image.hex"), meta[0][39:0], int'(meta[1]));
     u_memory.random_mode = meta[4][0];
 
@@ -1050,6 +1055,8 @@ module fiber_walker_tb;
       desc1[t] = case_beats[2 * index + 1];
       task_reserved[t] = slot_is_reserved(desc1[t]);
       task_state[t] = IDLE;
+      task_lane[t] = -1;
+      task_walk[t] = case_walks[index];
       exp_first[t] = slot_count + slot;
       while (slot < slots && !case_slots[slot][165]) begin
         exp_slot[slot_count + slot] = case_slots[slot];
@@ -1331,6 +1338,7 @@ module fiber_walker_tb;
   localparam int SERVICE_DISPATCH = 6;
   localparam int SERVICE_MERGE = 7;
   localparam int SERVICE_STORM = 8;
+  localparam int SERVICE_LANE_WALKS = 9;
   int    service_op = 0;
   string service_text = "";
   bit    service_flag = 0;
@@ -1353,6 +1361,7 @@ module fiber_walker_tb;
       SERVICE_DISPATCH: dispatch_order_body();
       SERVICE_MERGE: invalidate_merge_body();
       SERVICE_STORM: invalidate_storm_body();
+      SERVICE_LANE_WALKS: lane_walks_body();
       default: fail("unknown service");
     endcase
     services_served++;
@@ -1520,6 +1529,19 @@ module fiber_walker_tb;
     call_task_service(SERVICE_DISPATCH, first_task, task_total);
     wait_tasks(first_task, task_total, 100000);
     finish_cases("r3 dispatch");
+
+    // one walk on each lane at a time, the first four and then the next four tasks of the case
+    second = "top_lanes";
+    void'($value$plusargs("case3=%s", second));
+    load_and_program(second, first_task, task_total);
+    invalidate();
+    for (int round = 0; round + 4 <= task_total; round += 4) begin
+      clear_counters_idle();
+      call_task_service(SERVICE_DISPATCH, first_task + round, 4);
+      wait_tasks(first_task + round, 4, 100000);
+      finish_cases("r3 lanes");
+      call_task_service(SERVICE_LANE_WALKS, first_task + round, 4);
+    end
   endtask
 
   // background traffic for the reset runs
@@ -2077,6 +2099,7 @@ module fiber_walker_tb;
         walks_before[lane] = int'(data);
         if (walks_before[lane] < 8 && (expected < 0 || walks_before[lane] < walks_before[expected])) expected = lane;
       end
+      task_lane[t] = expected;
       send_tasks(t, 1);
       wait_core(8);
       for (int lane = 0; lane < 4; lane++) begin
@@ -2091,6 +2114,33 @@ module fiber_walker_tb;
       end
     end
     u_memory.hold = 0;
+  endtask
+
+  // Each lane holds walks of its own since the counters were cleared, so its counted steps can't pass the
+  // steps of its walks in the reference model, and a walk that has to search loses cycles to a probe.
+  task automatic lane_walks_body();
+    logic [31:0] steps;
+    logic [31:0] lost_probe;
+    longint most [4];
+    bit search [4];
+    most = '{0, 0, 0, 0};
+    search = '{0, 0, 0, 0};
+    for (int t = service_first; t < service_first + service_count; t++) begin
+      if (task_lane[t] < 0 || task_walk[t][47:33] != '0) begin
+        fail($sformatf("task with tag %0d has no lane or no walk expectation", desc1[t][23:16]));
+        return;
+      end
+      most[task_lane[t]] += longint'(task_walk[t][15:0]);
+      if (task_walk[t][32]) search[task_lane[t]] = 1;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_read(REG_LANE + 12'(32 * lane), steps);
+      cfg_read(REG_LANE + 12'(32 * lane + 12), lost_probe);
+      $display("lane %0d: %0d counted steps of at most %0d, %0d cycles lost to a probe", lane, steps, most[lane], lost_probe);
+      if (longint'(steps) > most[lane])
+        fail($sformatf("lane %0d: %0d counted steps, above the %0d steps of its walks in the reference model", lane, steps, most[lane]));
+      if (search[lane] && lost_probe == 0) fail($sformatf("lane %0d: no cycle lost to a probe in a walk that has to search", lane));
+    end
   endtask
 
   task automatic poll_invalidate_done(string when);
