@@ -140,7 +140,9 @@ pictures: runs/walker_lane_placed.png runs/fiber_walker_placed.png
 # sign-off groups that CI runs on every landing, each with its own output folder
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CI = build/signoff/ci
-.PHONY: ci-signoff-lane ci-signoff-top ci-early-lane ci-early-top
+.PHONY: ci-signoff-lane ci-signoff-lane-final ci-signoff-top ci-early-lane ci-early-top
+ci-signoff-lane-final: final-sources
+	signoff run signoff/walker_lane_final.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane_final
 ci-signoff-lane:
 	signoff run signoff/walker_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane
 ci-signoff-top:
@@ -173,6 +175,9 @@ include flow/backend.mk
 
 # the project's own figures of both levels: flat timing, utilization, SLVT share, port skew and insertion delay
 include flow/handoff.mk
+
+# hand-off views of both revisions at both levels
+include flow/handoff_views.mk
 
 # scan shift through every chain and the reset X check, on the final netlists of both levels
 include flow/scan_sim.mk

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, in independent passes that had no part in writing it and that worked concrete cases through it. Every fault that was shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan, with nothing run. Where a covering test is not yet in place, the row says so.
+The plan was reviewed against the requirements before design work began, in independent passes that had no part in writing it and that worked concrete cases through it. Every fault that was shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan, with nothing run. L1 was found in the top's sign-off run. U1 to U6 come from an independent review of union mode before its RTL was written, which worked cases through the specification, the plan and the reference model, and from the union test cases written after it. Where a covering test is not yet in place, the row says so.
 
 Findings
 --------
@@ -100,3 +100,33 @@ Findings
      - medium
      - Each core chain runs from its ``scan_in`` port through the lane chain, then through the top segment, to its ``scan_out`` port (``flow/top/stitch.tcl``). The floorplan check fails a lane scan input that no ``scan_in`` port feeds, and the chain trace of the shift simulation fails a chain with top flops ahead of its lane chain. Both were seen to fail on the routed top of run G.
      - The top's whole sign-off run with equivalence and the RTL match passing on every lane input, and ``make scan-shift`` through every chain in the new order (run record "Base revision, one clean sign-off run").
+   * - U1
+     - Union mode descends with the present operands only, which the plan gave to the core alone. Depth 2, mask 4'b0011, operand 0 holding 1 and 5 with the children {10} and {20}, operand 1 holding 5 with the child {20, 30}: the model gives (10, 4'b0001), (20, 4'b0011), (30, 4'b0010), while a sequencer that returns as in intersect mode gives (10, 4'b0001), (20, 4'b0001) and loses 30.
+     - high
+     - Each level has an operand set, the presence mask of the step that descended into it, kept in the sequencer (8 levels of 4 bits) and restored on return. Present heads move on by one entry after the return and absent heads stay. No run of an absent operand is read.
+     - Lane run ``+case=union_operands`` (final revision), with the directed walk above, a depth-3 walk whose present set changes at every level, and every mask of two to four operands at depth 2 and 3. That no run of an absent operand is requested is not checked by the testbench, which checks only that reads fall inside the image.
+   * - U2
+     - A union level ends only when every operand is exhausted, while the base lane ends a level when any operand is, skips it when any fiber is empty and waits for a valid head in every window. Operand 0 empty and operand 1 {3, 4} would emit nothing, {0} against 0 to 199 only one tuple, and a stale head in an emptied window could take part in the minimum.
+     - high
+     - The minimum and the presence mask are taken over live heads only, a union level ends when no head is live and is skipped only when every fiber of its set is empty, and runs are refilled for live operands only.
+     - Lane run ``+case=union_operands`` and ``+case=union_random``, with empty operands at each level, a fiber of one entry against 200 entries across a run boundary, and the stale-head case.
+   * - U3
+     - Union cases could not be run as written, because the testbench reads only ``tests/cases``, and the committed cases held five union tasks, four of them with one operand. The generator allowed union walks the fewer steps of a galloping walk.
+     - high
+     - The final revision has its own cases (``union_*``) in ``tests/cases``, written by ``model/make_cases.py`` with union mode, with twins of the base cases that hold an opcode-1 task. A union walk moves every head by at most one entry, so its steps must equal the model's, and no probe may be lost.
+     - Lane runs ``+case=union_operands``, ``+case=union_random``, ``+case=union_reset`` and ``+case=union_throughput``, and top runs of the twins, all with ``+union``.
+   * - U4
+     - The specification bounded the block at 2.0 steps per cycle when every step emits, while the block's figure adds four lanes' figures over their own counted cycles (the base ``+test=r2`` reads 3.46 while 1.02 tuples per cycle leave the port). A union walk whose shorter operand ends early had its tail left uncounted.
+     - medium
+     - The bound is stated in tuples per cycle at the port. A union cycle is counted over the live heads only.
+     - Top run ``+test=r2``, with at most two slots per beat, and lane run ``+case=union_throughput`` at exactly 1.0 step per counted cycle. The counting over live heads is seen only through that figure, with no check of its own.
+   * - U5
+     - A base block answers a union task as a reserved task, with only its end-only slot, which software cannot tell from a union of empty fibers, because ``ID`` reads the same in both revisions.
+     - low
+     - The integration notes tell software to take the revision from the chip's identification or to check ``TASKS_RESERVED`` after its first union task.
+     - Top run ``+test=r6`` of the base revision counts the opcode-1 task in ``TASKS_RESERVED``. The status bit is not checked apart from the other reserved tasks.
+   * - U6
+     - A union workload averaging 1.74 slots per cycle at the port still failed 1.0 on the union lane, because the merge takes at most one slot of a lane per cycle, and a lane that emits on every step cannot make up a cycle in which another lane was served.
+     - medium
+     - The specification states the bound per lane and per cycle, not only on average, and the sustained union workload keeps the union walks' leaf fibers to eight entries, so that the lane's queue drains while it descends.
+     - Top run ``+test=cases +case=union_workload`` (final revision), two union tasks of eight, at 1.0 step per counted cycle on every lane.

@@ -3,6 +3,36 @@ Integration notes
 
 The block ``fiber_walker`` is delivered as a hardened macro with its netlist, constraints, LEF abstract, Liberty views and GDS. It contains four copies of the hardened partition ``walker_lane``, whose own views are delivered beside it. The chip places sixteen copies of the block.
 
+Views
+-----
+
+``make handoff`` writes the views of both revisions at both levels into ``build/views``, one folder per configuration: ``walker_lane`` and ``fiber_walker`` for the base revision, ``walker_lane_final`` and ``fiber_walker_final`` for the final revision. The views are built from committed files and are not committed.
+
+========================  ================================  ===============================================================
+File                      Corner or mode                    Content
+========================  ================================  ===============================================================
+``LEVEL.gds``             none                              layout, cells and lanes merged, SRAMs as empty cells
+``LEVEL.lef``             none                              abstract with pins and the metal that the level occupies
+``LEVEL.v``               none                              final netlist, scan flops and chains included
+``LEVEL_ss.lib``          SS, 0.63 V, 100 C                 timing model, written in a session with this corner alone
+``LEVEL_tt.lib``          TT, 0.70 V, 25 C                  timing model
+``LEVEL_ff.lib``          FF, 0.77 V, 0 C                   timing model
+``LEVEL_ss.spef``         SS                                parasitics of the final layout (one set of RC rules serves every corner)
+``LEVEL_tt.spef``         TT                                as above
+``LEVEL_ff.spef``         FF                                as above
+``LEVEL.func.sdc``        ``func``                          functional constraints, ``scan_en`` held at 0
+``LEVEL.shift.sdc``       ``shift``                         scan shift at 100 MHz on every clock, ``scan_en`` held at 1
+========================  ================================  ===============================================================
+
+Each SDC is written from the level's final database. Its port delays are numbers in ps, counted from the register whose clock arrival lies at the mean of the level's registers (``-reference_pin``), so the file needs no script of the sign-off flow. Times are in ps and capacitances in fF, the units of the ASAP7 libraries.
+
+Revisions
+---------
+
+The final revision adds union mode (opcode 1) inside the lane. The block's RTL, netlist, floorplan, pins and outline are those of the base revision, and so are the lane's outline and pins. The frozen checks of the final revision's sign-off runs compare them with the base revision's routed layouts. Between the revisions these views differ: the lane's GDS, netlist, Liberty, SPEF and SDC, and the block's GDS and Liberty, which carry the final lane. The lane's SDC holds the same budgets in both revisions, counted from each layout's own clock tree. The block's LEF, netlist, SPEF and SDC are the same in both revisions, and so is the lane's LEF.
+
+Software cannot tell the revisions apart at the ports, because ``ID`` reads the same value in both. A base block answers a union task as a reserved task: it emits only the end-only slot, counts the task in ``TASKS_RESERVED`` and raises ``IRQ_STATUS.RESERVED_TASK``. Software that sends union tasks must therefore take the revision from the chip's own identification, or check ``TASKS_RESERVED`` after its first union task.
+
 Clocks
 ------
 
@@ -28,9 +58,9 @@ Software writes the level base addresses of each operand slot, then sends tasks.
 Test
 ----
 
-``test_mode`` and ``scan_en`` are high during scan shift. The block has eighteen chains. Chains 0 to 15 run on ``clk_core`` and each passes through one lane chain, chain 16 runs on ``clk_cfg`` and chain 17 on ``clk_noc``. Each scan flop passes its inverted output to the next, so a chain inverts its data when it holds an odd number of flops. In the base revision's layout the lane chains hold 1,135 flops each, and top chains 0 and 16 (1,583 and 105 flops) invert, while chains 1 to 15 (1,584) and 17 (1,026) keep the polarity of ``scan_in``.
+``test_mode`` and ``scan_en`` are high during scan shift. The block has eighteen chains. Chains 0 to 15 run on ``clk_core`` and each passes through one lane chain, chain 16 runs on ``clk_cfg`` and chain 17 on ``clk_noc``. Core chain ``4n + c`` enters lane ``n`` chain ``c`` straight from ``scan_in[4n + c]``, then passes through a segment of the block's own flops to ``scan_out[4n + c]``. A pattern generator that models the block from its netlist follows that order. One that models the lanes apart must shift the lane chain first. Each scan flop passes its inverted output to the next, so a chain inverts its data when it holds an odd number of flops. The length and polarity of every chain in each revision are listed in the run record "Scan shift and reset X check on the final netlists", from a trace of the final netlists.
 
 Power
 -----
 
-The static drop limit of 3% per rail is shared between the levels: 1% inside a lane and 2% in the block's own grid. The chip's grid must keep its own share of the drop to what is left at the block's supply pins.
+The static drop limit of 3% per rail is shared between the levels: 1% inside a lane and 2% in the block's own grid, judged with each lane drawing its own sign-off run's power through the block's straps. The chip's grid must keep its own drop within the 3% less what the block uses, measured at the block's supply pins on M7. The block's power and drop for each revision are given in the README's targets table with the run that measured them.

@@ -66,6 +66,8 @@ Bits     Field
 
 In intersect mode a tuple is emitted for every leaf coordinate that every operand in the mask holds, along a path of equal coordinates at every level above it. Its presence mask is 4'b1111. An operand outside the operand mask takes no part, and its leaf position reads 0. Every tuple has a nonzero mask.
 
+In union mode (opcode 1, final revision) a tuple is emitted for every coordinate path, from level 1 to the leaf, that at least one operand in the mask holds. Bit ``k`` of its presence mask is set when operand ``k`` holds the whole path, so the mask lies inside the operand mask. The leaf position of a present operand is that of its leaf entry, and the leaf position of every other operand reads 0.
+
 Each task ends with exactly one end-only slot: slot valid 1, end of task 1, presence mask 0, and the task tag. Its other fields are zero and carry no meaning. A task with no match emits only its end-only slot.
 
 Within one task, tuples leave in ascending order of their coordinate path, with none lost or duplicated, and the end-only slot is the last slot of the task. Slots of different tasks can interleave in any order, and the tag tells them apart. The port carries at most two slots per cycle, so the block sustains four intersect steps per cycle only while at most half of the steps emit.

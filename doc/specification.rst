@@ -22,9 +22,16 @@ A tuple holds the leaf coordinate, the leaf position of every operand in the mas
 Union mode
 ~~~~~~~~~~
 
-Union mode is opcode 1 in the final revision. At each step the core takes the smallest head coordinate, and every operand whose head holds that coordinate is present. At the leaf level the step emits one tuple, with the coordinate, the leaf positions of the present operands (zero for the others) and a presence mask with a bit for each present operand. At a level above the leaf it descends with the present operands only, and the walk below is again a union of those operands. Every present head then moves on by one entry, and every other head stays. A level ends when every operand's head has reached the end of its fiber.
+Union mode is opcode 1 in the final revision. Each level of a union walk has an operand set, which at level 1 is the task's operand mask. A head is live while it lies before the end of its fiber, and its operand is exhausted once it has reached the end. Only live heads take part in a step. At each step the core takes the smallest coordinate of the live heads, and every live operand whose head holds that coordinate is present.
+
+* At the leaf level the step emits one tuple with the coordinate, the leaf positions of the present operands (zero for the others) and a presence mask with a bit for each present operand.
+* At a level above the leaf the walk descends into the child fibers of the present operands only. The operand set of the child level is the presence mask of the step, and the child level is walked completely as a union of those operands. On return the parent level's operand set is restored.
+
+After the step every present head moves on by one entry, and every other head stays, so no head moves by more than one entry in a step and union mode starts no galloping search. A level ends when every operand of its set is exhausted, and a level is skipped without a step only when every fiber of its set is empty.
 
 A tuple of union mode always has a nonzero presence mask that lies inside the operand mask. In union mode at the leaf level every step emits.
+
+For example, take depth 2 and operand mask 4'b0011. Operand 0 holds coordinates 1 and 5 at level 1, with the children {10} and {20}, and operand 1 holds 5 with the child {20, 30}. The walk emits (10, mask 4'b0001), then descends with both operands at coordinate 5 and emits (20, 4'b0011) and (30, 4'b0010).
 
 Example
 ~~~~~~~
@@ -68,6 +75,8 @@ The lane keeps to these rules:
 * It holds at most one request per operand. A request is outstanding from its handshake until its last entry arrives, and a new request for the same operand may be taken in the cycle in which that entry arrives.
 * A request stays on ``seg_req_`` unchanged until it is taken.
 
+In union mode a walk enters the child fibers of the present operands only. The lane never requests a run for an operand that is absent at a level, nor for an empty fiber, and it refills runs for live operands only. A live operand gets its next run even when every other operand of its level is exhausted.
+
 Lane behaviour
 --------------
 
@@ -82,10 +91,13 @@ A lane's throughput is measured in steps per counted cycle.
 
 * A step is a cycle in which the core applies the advance rule to valid heads and then emits, descends or moves at least one head (``ctl_step``).
 * A counted cycle (``ctl_counted``) is a cycle in which the lane has a walk on its core, every head of the current level lies before the end of its fiber, and the run that holds each head has been written completely into the operand's segment buffer.
+* In union mode a counted cycle is judged over the live heads only. It needs at least one live head in the level's operand set, and the run that holds every live head must have been written completely. An exhausted operand does not hold counting back, so the tail of a union walk whose shorter operand ends early is counted.
 * No cycle is counted while a run request of the lane is outstanding, up to and including the cycle in which its last entry arrives.
 * Every counted cycle without a step is lost to exactly one cause: an empty window (``ctl_lost_window``, the window does not yet hold the entries that the step needs), a galloping probe (``ctl_lost_probe``) or a full emitter (``ctl_lost_emit``, a leaf match waits for room). No other cycle is marked lost.
 
 The advance rule fixes the number of steps of a walk, which the reference model counts. An advance that runs a head past the end of its fiber may end the level without a step, so a walk may take up to one step fewer per fiber level that it walks, and never more steps than the model.
+
+A union walk has no such advance and takes exactly the model's steps, each of which emits or descends. Its heads move by at most one entry per step while each window reads ahead one entry per cycle, so the lane makes a step in every counted cycle of a union walk while ``tuple_ready`` stays high.
 
 Cycles spent waiting for a run, descending before the child runs have arrived, and returning to a parent whose run must be read again are not counted. Steps that the core makes through the fill bypass while a run is still arriving are not counted either, because their cycles are not. The figure ``lane_steps_per_cycle`` is counted steps over counted cycles, and the block's figure adds the four lanes' figures. The targets are 1.0 per lane and 4.0 for the block, in the sustained workload, and a lane that stays below 1.0 there fails the workload run.
 
@@ -94,7 +106,7 @@ Bounds
 
 Each segment buffer has one port, shared by fill writes, window reads and galloping probes, so a window gains at most one entry per cycle. An operand whose head moves on by ``k`` entries per step on average limits its lane to about ``1/k`` steps per counted cycle, whatever the window depth. With A = 0, 1, ..., 126 and B = 0, 4, ..., 124, A moves four entries in every two steps (a match, then an advance by three), so the lane settles at 0.5 step per counted cycle. This is a limit of the design, and the lost cycles are charged to the empty window. A lane must not read above 0.6 on this pair, which is the bound plus the eight entries that a full window may hold when counting starts. A higher reading means that the lane miscounts or moves a lagging head by fewer entries than the advance rule asks in one step.
 
-A lane emits at most one slot per cycle, so it keeps one step per cycle even when every step emits, as long as ``tuple_ready`` stays high. The block's tuple port carries two slots per cycle. Four lanes at one step per cycle therefore need at most half of their steps to emit. When every step emits (equal operands, or union mode at the leaf level) the block retires at most 2.0 steps per cycle, and the lanes lose the rest to a full emitter.
+A lane emits at most one slot per cycle, so it keeps one step per cycle even when every step emits, as long as ``tuple_ready`` stays high. The block's tuple port carries two slots per cycle, and the merge takes at most one slot of each lane per cycle. Four lanes at one step per cycle therefore need at most half of their steps to emit, and not only on average: a lane that emits on every step keeps 1.0 only while the merge serves it in every cycle, so it loses a cycle to a full emitter whenever another lane is served in its place. When every step of every lane emits (equal operands, or union mode at the leaf level), the port carries at most 2.0 tuples per cycle and the lanes lose the rest to a full emitter. Each lane's figure counts only its own counted cycles, so the block's figure, the sum of the four, is not bounded by 2.0 in that case, while the tuples per cycle at the port are.
 
 When an advance target lies beyond the window, the galloping search unit probes the segment buffer at doubling and then halving distances. Each probe returns its verdict within 5 cycles, and every probe cycle is lost to the probe.
 
@@ -134,8 +146,8 @@ Expected figures
      - about 0.5, at most 0.6
      - A moves two entries per step
    * - equal_1024
-     - 1.0 per lane, 2.0 for the block
-     - every step emits, and the block's port carries two slots per cycle
+     - 1.0 (lane testbench only)
+     - every step emits, and the lane's own emitter takes one slot per cycle
 
 A lane whose core keeps pace with the fill makes most steps of ``equal_1024`` through the fill bypass, so that few of its cycles are counted. The lane testbench therefore also reports all steps per cycle with a walk held.
 
@@ -166,7 +178,7 @@ The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar an
      - Every step a match over nine runs, with the steps made through the fill bypass
      - R1
    * - ``+case=run_boundary``
-     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, every operand in turn galloping across runs of 300 dense entries and past the end of a run of 128 entries, with cycles lost to probes, and every ordered pair of operands with the lagging one moving one to nine entries per advance, with the steps of each walk
+     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, every operand in turn galloping across runs of 300 dense entries and past the end of a run of 128 entries, with cycles lost to probes, every ordered pair of operands with the lagging one moving one to nine entries per advance, and every ordered pair with the lagging one skipping 15 and then 19 entries in a resident run, with the steps and probes of each walk
      - R9
    * - ``+case=reserved``
      - Reserved opcodes, depth 0, 9 and 15, operand mask 0, and no memory read
@@ -209,7 +221,7 @@ The top testbench ``tb/top/fiber_walker_tb.sv`` covers the findings that lie out
      - Every step a match, steps and tuples per cycle, at most two slots per beat
      - R2
    * - ``+test=r3``
-     - Four concurrent tasks sharing operand 0, one without a match, checked per tag
+     - Four concurrent tasks sharing operand 0, one without a match, checked per tag, then dispatch's choice of lane, and the walks of ``top_lanes`` one on each lane, whose ``LANE_STEPS`` may not exceed the steps of the reference model and whose ``LANE_LOST_PROBE`` must count a probe
      - R3
    * - ``+test=r4``
      - Each reset at eight phases within the cycle with valid held high, NoC flits counted through it
@@ -226,7 +238,32 @@ The top testbench ``tb/top/fiber_walker_tb.sv`` covers the findings that lie out
 
 The lane's own RTL asserts that each galloping probe returns its verdict within 5 cycles. The testbenches check the ports only.
 
+In the final revision every run takes ``+union``, and a base case that holds an opcode-1 task is replaced by its ``union_`` twin, whose expectations are written with union mode. The lane runs of the final revision are the eight base runs whose cases hold no opcode-1 task and the four below. The top runs are the ten base tests and two runs of cases, which carry the twins and the union workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Run
+     - Covers
+     - Finding
+   * - ``+case=union_operands +seed=8``
+     - Directed union walks and every mask of two to four operands at depth 2 and 3, with exact steps and no probe
+     - U1, U2, U3
+   * - ``+case=union_random +seed=9``
+     - Random union and intersect tasks at depth 1 to 3, empty fibers and fibers of two runs, and union descriptors that stay reserved
+     - U2, R3
+   * - ``+case=union_reset +seed=10``
+     - ``rst_n`` in mid-traffic with union walks in flight, and a task offered in the first cycle after it
+     - R4
+   * - ``+case=union_throughput``
+     - Union of unequal resident fibers with ``tuple_ready`` high, at least 1.0 step per counted cycle
+     - U4
+   * - ``+test=cases +case=union_workload`` (top)
+     - The sustained workload with two union tasks of eight through the unchanged top, at least 1.0 step per counted cycle on every lane, with the union twins of the random cases
+     - U6, R2
+
 Revisions and RTL freeze
 ------------------------
 
-The base revision's RTL is frozen at commit e48ea40, the RTL from which both levels are routed and taken through their whole sign-off runs. From the freeze on, an RTL change needs a reason from a sign-off report, a finding of the Design review document or a failing test, and the reason is stated in its commit. The final revision adds union mode in the same lane outline and with the same pin positions, which the Floorplan document, section "Lane", sets for both revisions.
+The base revision's RTL is frozen at commit e48ea40, the RTL from which both levels are routed and taken through their whole sign-off runs. From the freeze on, an RTL change needs a reason from a sign-off report, a finding of the Design review document or a failing test, and the reason is stated in its commit. The final revision adds union mode in the same lane outline and with the same pin positions, which the Floorplan document, section "Lane", sets for both revisions. Its RTL and testbench changes stand as patches in ``eco/union``, which ``make final-sources`` applies to a copy of ``rtl/`` and ``tb/`` under ``build/revision_final``, so the base revision's files stay as they are signed off. The patch changes the lane only, and ``WINDOW_DEPTH`` stays at 10. Synthesis of the patched lane gives 24,175 cells against 24,003 (0.7% more) and 4,608 registers against 4,540, well below the 8% that was planned, because union mode reuses the head compares, the windows and the emitter of intersect mode, and adds only the operand set of each level (8 x 4 flops), the presence mask in each emitter entry and the select of the union advance.

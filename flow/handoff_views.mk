@@ -1,0 +1,58 @@
+# Hand-off views of both revisions at both levels, in $(VIEWS)/CONFIGURATION: GDS, LEF, Liberty at SS, TT and FF,
+# the final netlist, SPEF per corner and one SDC per mode. Each SDC is written from the final database with the
+# port budgets as numbers, so it stands without the sign-off command's helper script.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+
+# $(call level_views,CONFIGURATION,MODULE,FINAL DATABASE,LAYOUT ENVIRONMENT)
+define level_views
+$(VIEWS)/$(1)/$(2).%.sdc: $(3) constraints/$(2).%.sdc flow/handoff_sdc.tcl flow/load.tcl
+	@mkdir -p $$(@D)
+	$(4) FLOW_SDC=constraints/$(2).$$*.sdc FLOW_IN=$(3) FLOW_OUT=$$@ \
+	  $$(LAYOUT) -log $(VIEWS)/$(1)/$(2).$$*.sdc.log flow/handoff_sdc.tcl > /dev/null
+$(1)_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(2).$(mode).sdc) \
+  $(addprefix $(VIEWS)/$(1)/$(2),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+endef
+
+# lanes: the back end's views under the hand-off names
+define lane_views
+$(call level_views,$(1),walker_lane,$(BUILD)/$(1)/route/2_eco.odb,$($(1)_LAYOUT_ENV))
+$(VIEWS)/$(1)/walker_lane%: $(BUILD)/$(1)/final/walker_lane%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(BUILD)/$(1)/final/walker_lane_%.spef: $(BUILD)/$(1)/final/walker_lane_%.lib ;
+endef
+$(foreach configuration,walker_lane walker_lane_final,$(eval $(call lane_views,$(configuration))))
+
+# Tops: the routed top of each revision on that revision's lane views, one corner a session as for the lane.
+TOP_VIEW_ENV = FLOW_LEVEL=fiber_walker FLOW_LEVEL_DIR=top FLOW_SCRIPTS=flow FLOW_MACROS="$(fiber_walker_MACROS)"
+top_view_env = $(TOP_VIEW_ENV) FLOW_BLOCK_LEF=$(1)/walker_lane.lef FLOW_BLOCK_LIB_SLOW=$(1)/walker_lane_ss.lib \
+  FLOW_BLOCK_LIB_TYPICAL=$(1)/walker_lane_tt.lib FLOW_BLOCK_LIB_FAST=$(1)/walker_lane_ff.lib
+
+# $(call top_views,CONFIGURATION,LANE CONFIGURATION)
+define top_views
+$(call level_views,$(1),fiber_walker,$(BUILD)/fiber_walker/route/1_route.odb,$(call top_view_env,$(BUILD)/$(2)/final))
+$(VIEWS)/$(1)/views.sdc: constraints/fiber_walker.func.sdc
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
+$(VIEWS)/$(1)/fiber_walker_%.lib: $(BUILD)/fiber_walker/route/1_route.odb $(VIEWS)/$(1)/views.sdc flow/final_views.tcl \
+  flow/load.tcl flow/top/settings.tcl $($(2)_HANDOFF)
+	$(call top_view_env,$(BUILD)/$(2)/final) FLOW_SDC=$(VIEWS)/$(1)/views.sdc FLOW_CORNERS=$$(call view_corner,$$*) \
+	  FLOW_IN=$(BUILD)/fiber_walker/route/1_route.odb FLOW_OUT=$$@ $$(if $$(filter ss,$$*),FLOW_LEF=$(VIEWS)/$(1)/fiber_walker.lef) \
+	  $$(LAYOUT) -log $(VIEWS)/$(1)/fiber_walker_$$*.log flow/final_views.tcl > /dev/null
+$(VIEWS)/$(1)/fiber_walker_%.spef: $(VIEWS)/$(1)/fiber_walker_%.lib ;
+$(VIEWS)/$(1)/fiber_walker.lef: $(VIEWS)/$(1)/fiber_walker_ss.lib ;
+$(VIEWS)/$(1)/fiber_walker.v: $(BUILD)/fiber_walker/final/fiber_walker.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call top_views,fiber_walker,walker_lane))
+$(eval $(call top_views,fiber_walker_final,walker_lane_final))
+$(VIEWS)/fiber_walker/fiber_walker.gds: $(BUILD)/fiber_walker/final/fiber_walker.gds
+	cp $< $@
+$(VIEWS)/fiber_walker_final/fiber_walker.gds: $(BUILD)/fiber_walker_final/final/fiber_walker.gds
+	cp $< $@
+
+.PHONY: handoff
+handoff: $(foreach configuration,walker_lane walker_lane_final fiber_walker fiber_walker_final,$($(configuration)_VIEWS))
