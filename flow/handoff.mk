@@ -3,6 +3,8 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_LANE ?= $(BUILD)/walker_lane/final
 HANDOFF_TOP ?= $(BUILD)/fiber_walker/final
+# utilization as the plan defines it: 50% for the base lane, 54% for the final revision's
+HANDOFF_LANE_UTILIZATION ?= 50
 HANDOFF_KIT = $(FLOW_HOME)/platforms/asap7
 HANDOFF_FIGURES = python3 scripts/handoff_figures.py
 
@@ -14,7 +16,7 @@ HANDOFF_TOP_LEFS = $(addprefix --lef ,$(HANDOFF_CELL_LEFS) $(foreach macro,$(fib
   $(HANDOFF_LANE)/walker_lane.lef)
 handoff-layout: $(HANDOFF_LANE)/walker_lane.def $(HANDOFF_TOP)/fiber_walker.def
 	$(HANDOFF_FIGURES) layout walker_lane $(HANDOFF_LANE)/walker_lane.def $(HANDOFF_LANE)/walker_lane.v $(HANDOFF_LANE_LEFS) \
-	  --max-utilization 50 --max-slvt 32
+	  --max-utilization $(HANDOFF_LANE_UTILIZATION) --max-slvt 32
 	$(HANDOFF_FIGURES) layout fiber_walker $(HANDOFF_TOP)/fiber_walker.def $(HANDOFF_TOP)/fiber_walker.v $(HANDOFF_TOP_LEFS) \
 	  --max-slvt 32
 
@@ -63,7 +65,7 @@ handoff-selftest: $(HANDOFF)/walker_lane_slow.done $(HANDOFF)/fiber_walker_slow.
 	  --max-utilization 40 --max-slvt 32
 	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(HANDOFF_LANE)/walker_lane.v > $(HANDOFF)/slvt_swapped.v
 	! $(HANDOFF_FIGURES) layout walker_lane $(HANDOFF_LANE)/walker_lane.def $(HANDOFF)/slvt_swapped.v $(HANDOFF_LANE_LEFS) \
-	  --max-utilization 50 --max-slvt 32
+	  --max-utilization $(HANDOFF_LANE_UTILIZATION) --max-slvt 32
 	! $(HANDOFF_FIGURES) clocks walker_lane $(HANDOFF)/walker_lane_slow.clocks.txt --corner slow --max-port-skew-pct 0.1
 	head -n 100 $(HANDOFF)/walker_lane_slow.clocks.txt > $(HANDOFF)/clipped.clocks.txt
 	! $(HANDOFF_FIGURES) clocks walker_lane $(HANDOFF)/clipped.clocks.txt --corner slow --max-port-skew-pct 5
