@@ -191,6 +191,7 @@ FINAL_REVISION_FIGURES = HANDOFF=$(BUILD)/handoff_final HANDOFF_LANE=$(BUILD)/wa
 FINAL_REVISION_SCAN = SCAN_SIM=$(BUILD)/scan_sim_final SCAN_SIM_LANE=$(BUILD)/walker_lane_final/final/walker_lane.v
 .PHONY: signoff signoff-base signoff-final-revision
 signoff: signoff-base signoff-final-revision
+	$(MAKE) handoff-check
 signoff-base:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top

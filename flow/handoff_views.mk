@@ -8,9 +8,9 @@ VIEW_MODES = func shift
 # $(call level_views,CONFIGURATION,MODULE,FINAL DATABASE,LAYOUT ENVIRONMENT)
 define level_views
 $(VIEWS)/$(1)/$(2).%.sdc: $(3) constraints/$(2).%.sdc flow/handoff_sdc.tcl flow/load.tcl
-	@mkdir -p $$(@D)
+	@mkdir -p $$(@D) $(VIEWS)/$(1).work
 	$(4) FLOW_SDC=constraints/$(2).$$*.sdc FLOW_IN=$(3) FLOW_OUT=$$@ \
-	  $$(LAYOUT) -log $(VIEWS)/$(1)/$(2).$$*.sdc.log flow/handoff_sdc.tcl > /dev/null
+	  $$(LAYOUT) -log $(VIEWS)/$(1).work/$(2).$$*.sdc.log flow/handoff_sdc.tcl > /dev/null
 $(1)_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(2).$(mode).sdc) \
   $(addprefix $(VIEWS)/$(1)/$(2),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 endef
@@ -33,14 +33,15 @@ top_view_env = $(TOP_VIEW_ENV) FLOW_BLOCK_LEF=$(1)/walker_lane.lef FLOW_BLOCK_LI
 # $(call top_views,CONFIGURATION,LANE CONFIGURATION)
 define top_views
 $(call level_views,$(1),fiber_walker,$(BUILD)/fiber_walker/route/1_route.odb,$(call top_view_env,$(BUILD)/$(2)/final))
-$(VIEWS)/$(1)/views.sdc: constraints/fiber_walker.func.sdc
+$(VIEWS)/$(1).work/views.sdc: constraints/fiber_walker.func.sdc
 	@mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@
-$(VIEWS)/$(1)/fiber_walker_%.lib: $(BUILD)/fiber_walker/route/1_route.odb $(VIEWS)/$(1)/views.sdc flow/final_views.tcl \
+$(VIEWS)/$(1)/fiber_walker_%.lib: $(BUILD)/fiber_walker/route/1_route.odb $(VIEWS)/$(1).work/views.sdc flow/final_views.tcl \
   flow/load.tcl flow/top/settings.tcl $($(2)_HANDOFF)
-	$(call top_view_env,$(BUILD)/$(2)/final) FLOW_SDC=$(VIEWS)/$(1)/views.sdc FLOW_CORNERS=$$(call view_corner,$$*) \
+	@mkdir -p $$(@D)
+	$(call top_view_env,$(BUILD)/$(2)/final) FLOW_SDC=$(VIEWS)/$(1).work/views.sdc FLOW_CORNERS=$$(call view_corner,$$*) \
 	  FLOW_IN=$(BUILD)/fiber_walker/route/1_route.odb FLOW_OUT=$$@ $$(if $$(filter ss,$$*),FLOW_LEF=$(VIEWS)/$(1)/fiber_walker.lef) \
-	  $$(LAYOUT) -log $(VIEWS)/$(1)/fiber_walker_$$*.log flow/final_views.tcl > /dev/null
+	  $$(LAYOUT) -log $(VIEWS)/$(1).work/fiber_walker_$$*.log flow/final_views.tcl > /dev/null
 $(VIEWS)/$(1)/fiber_walker_%.spef: $(VIEWS)/$(1)/fiber_walker_%.lib ;
 $(VIEWS)/$(1)/fiber_walker.lef: $(VIEWS)/$(1)/fiber_walker_ss.lib ;
 $(VIEWS)/$(1)/fiber_walker.v: $(BUILD)/fiber_walker/final/fiber_walker.v
@@ -56,3 +57,28 @@ $(VIEWS)/fiber_walker_final/fiber_walker.gds: $(BUILD)/fiber_walker_final/final/
 
 .PHONY: handoff
 handoff: $(foreach configuration,walker_lane walker_lane_final fiber_walker fiber_walker_final,$($(configuration)_VIEWS))
+
+# Each hand-off SDC must read in a plain timer session with its netlist and slow views, with no message from
+# the SDC on: a constraint that matches nothing, or a line that needs a script, is a failure. A copy of the lane's SDC with
+# one port renamed must fail.
+VIEW_LANE_LIBS = $(SLOW_LIBS) $(foreach macro,$(walker_lane_MACROS),$(NLDM)/$(macro).lib)
+view_libs = $(if $(filter walker_lane%,$(1)),$(VIEW_LANE_LIBS),$(SLOW_LIBS) $(NLDM)/$(fiber_walker_MACROS).lib \
+  $(VIEWS)/$(subst fiber_walker,walker_lane,$(1))/walker_lane_ss.lib)
+view_module = $(if $(filter walker_lane%,$(1)),walker_lane,fiber_walker)
+# $(call check_view_sdc,CONFIGURATION,SDC,LOG)
+check_view_sdc = VIEW_LIBS="$(call view_libs,$(1))" VIEW_NETLIST=$(VIEWS)/$(1)/$(call view_module,$(1)).v \
+  VIEW_LEVEL=$(call view_module,$(1)) VIEW_SDC=$(2) sta -no_init -exit scripts/check_view_sdc.tcl > $(3) 2>&1 && \
+  grep -q '^clocks: [1-9]' $(3) && ! sed -n '/^reading /,$$p' $(3) | grep -E -i '^(warning|error)'
+VIEW_CONFIGURATIONS = walker_lane walker_lane_final fiber_walker fiber_walker_final
+define view_sdc_check
+handoff-check-$(1)-$(2): $$($(1)_VIEWS)
+	$$(call check_view_sdc,$(1),$(VIEWS)/$(1)/$(call view_module,$(1)).$(2).sdc,$(VIEWS)/$(1).work/$(2).check.log)
+	@echo "pass  $(1) $(2): the SDC reads alone"
+.PHONY: handoff-check-$(1)-$(2)
+endef
+$(foreach configuration,$(VIEW_CONFIGURATIONS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc_check,$(configuration),$(mode)))))
+
+.PHONY: handoff-check
+handoff-check: $(foreach configuration,$(VIEW_CONFIGURATIONS),$(foreach mode,$(VIEW_MODES),handoff-check-$(configuration)-$(mode)))
+	sed 's/get_ports {task_valid}/get_ports {task_valid_renamed}/' $(VIEWS)/walker_lane/walker_lane.func.sdc > $(VIEWS)/walker_lane.work/broken.sdc
+	! ( $(call check_view_sdc,walker_lane,$(VIEWS)/walker_lane.work/broken.sdc,$(VIEWS)/walker_lane.work/broken.check.log) )
