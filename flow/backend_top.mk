@@ -19,10 +19,11 @@ $(TOP)/cts/0_relink.odb: $(TOP)/cts/0_relink.hash
 	$(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/place/8_repair.def FLOW_OUT=$@ \
 	  $(LAYOUT) -log $(TOP)/cts/0_relink.log flow/top/relink.tcl > /dev/null
 
-TOP_BACKEND_STAGES = cts/1_stitch cts/2_cts route/1_route
+TOP_BACKEND_STAGES = cts/1_stitch cts/2_cts route/1_route route/2_eco
 $(TOP)/cts/1_stitch.input = $(TOP)/cts/0_relink.odb
 $(TOP)/cts/2_cts.input = $(TOP)/cts/1_stitch.odb
 $(TOP)/route/1_route.input = $(TOP)/cts/2_cts.odb
+$(TOP)/route/2_eco.input = $(TOP)/route/1_route.odb
 
 define top_backend_stage
 $(TOP)/$(1).hash: $(call stage_inputs,$(TOP)/$(1),fiber_walker) flow/top/noc_routing.tcl $(TOP_LANE_FILES) FORCE
@@ -34,7 +35,7 @@ endef
 $(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call top_backend_stage,$(stage))))
 
 # final DEF, netlist, parasitics and reports from the routed database
-$(TOP_FINAL)/fiber_walker.input = $(TOP)/route/1_route.odb
+$(TOP_FINAL)/fiber_walker.input = $(TOP)/route/2_eco.odb
 $(TOP_FINAL)/fiber_walker.hash: $($(TOP_FINAL)/fiber_walker.input) flow/load.tcl flow/top/settings.tcl \
   constraints/fiber_walker.func.sdc $(call stage_script,fiber_walker,finish) $(TOP_LANE_FILES) FORCE
 	$(call update_hash,$(TOP_BACKEND_ENV))

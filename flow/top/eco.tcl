@@ -1,0 +1,61 @@
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/top/settings.tcl
+set reports [file rootname $::env(FLOW_OUT)]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# timing of the routed database on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports.spef
+foreach corner $corners {
+  read_spef -corner $corner $reports.spef
+}
+report_worst_slack -max -digits 1 > $reports.before.txt
+report_worst_slack -min -digits 1 >> $reports.before.txt
+
+# Hold was repaired on global routes and lost about 8 ps to the extracted wires. Timed flat with the lanes,
+# a path into the top's port registers loses 4 to 8 ps more, because the port budgets then count from the
+# mean clock arrival over every register of the block. Paths under 15 ps of routed hold slack are padded
+# here, on extracted wires, and only the new buffers move.
+set hold_margin 15
+foreach inst [$block getInsts] {
+  set before([$inst getName]) 1
+}
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+set added {}
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "hold buffers added: [llength $added]"
+
+# incremental route of the nets that gained a buffer
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $reports.congestion.rpt
+detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+check_placement -verbose
+global_connect
+
+write_db $::env(FLOW_OUT)
