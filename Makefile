@@ -187,8 +187,10 @@ include flow/scan_sim.mk
 # the layout repeats exactly only at a fixed count.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_RUN = signoff run --record -j $(SIGNOFF_THREADS)
-FINAL_REVISION_FIGURES = HANDOFF=$(BUILD)/handoff_final HANDOFF_LANE=$(BUILD)/walker_lane_final/final HANDOFF_LANE_UTILIZATION=54
-FINAL_REVISION_SCAN = SCAN_SIM=$(BUILD)/scan_sim_final SCAN_SIM_LANE=$(BUILD)/walker_lane_final/final/walker_lane.v
+FINAL_REVISION_FIGURES = HANDOFF=$(BUILD)/handoff_final HANDOFF_LANE=$(BUILD)/walker_lane_final/final \
+  HANDOFF_TOP=$(BUILD)/fiber_walker_final/final HANDOFF_LANE_UTILIZATION=54
+FINAL_REVISION_SCAN = SCAN_SIM=$(BUILD)/scan_sim_final SCAN_SIM_LANE=$(BUILD)/walker_lane_final/final/walker_lane.v \
+  SCAN_SIM_TOP=$(BUILD)/fiber_walker_final/final/fiber_walker.v
 .PHONY: signoff signoff-base signoff-final-revision
 signoff: signoff-base signoff-final-revision
 	$(MAKE) handoff-check

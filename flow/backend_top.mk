@@ -67,12 +67,29 @@ signoff-top: $(TOP_HANDOFF)
 	$(SIGNOFF_RUN) signoff/fiber_walker.toml
 .PHONY: top-final signoff-top
 
-# The final revision's top is the base top's routed layout on the final lane's views, with the final lane's
-# GDS merged in place of the base lane's.
-TOP_FINAL_REVISION = $(BUILD)/fiber_walker_final/final
+# The final revision's top is the base top's routed layout on the final lane's views. Its ECO stage repairs the
+# slews at the lane pins, whose drivers differ from the base lane's, and the final lane's GDS is merged.
+TOP_REVISION = $(BUILD)/fiber_walker_final
+TOP_FINAL_REVISION = $(TOP_REVISION)/final
 LANE_FINAL_REVISION = $(BUILD)/walker_lane_final/final
+TOP_REVISION_ENV = $(subst $(TOP_LANE_VIEWS),$(LANE_FINAL_REVISION),$(TOP_BACKEND_ENV))
+$(TOP_REVISION)/route/2_eco.hash: $(TOP)/route/2_eco.odb flow/load.tcl $(LAYOUT_HOOKS) flow/top/settings.tcl flow/top/eco.tcl \
+  constraints/fiber_walker.func.sdc $(LANE_FINAL_REVISION)/walker_lane.lef \
+  $(foreach corner,ss tt ff,$(LANE_FINAL_REVISION)/walker_lane_$(corner).lib) FORCE
+	$(call update_hash,$(TOP_REVISION_ENV))
+$(TOP_REVISION)/route/2_eco.odb: $(TOP_REVISION)/route/2_eco.hash
+	$(TOP_REVISION_ENV) FLOW_ECO_SLEWS=1 FLOW_IN=$(TOP)/route/2_eco.odb FLOW_OUT=$@ \
+	  $(LAYOUT) -log $(TOP_REVISION)/route/2_eco.log flow/top/eco.tcl > /dev/null
+$(TOP_FINAL_REVISION)/fiber_walker.hash: $(TOP_REVISION)/route/2_eco.odb flow/load.tcl flow/top/settings.tcl \
+  constraints/fiber_walker.func.sdc flow/top/finish.tcl FORCE
+	$(call update_hash,$(TOP_REVISION_ENV))
+$(TOP_FINAL_REVISION)/fiber_walker.def: $(TOP_FINAL_REVISION)/fiber_walker.hash
+	$(TOP_REVISION_ENV) FLOW_IN=$(TOP_REVISION)/route/2_eco.odb FLOW_OUT=$@ \
+	  $(LAYOUT) -log $(TOP_FINAL_REVISION)/finish.log flow/top/finish.tcl > /dev/null
+$(TOP_FINAL_REVISION)/fiber_walker.v: $(TOP_FINAL_REVISION)/fiber_walker.def ;
+
 TOP_FINAL_REVISION_LEFS = $(filter-out $(TOP_LANE_VIEWS)/walker_lane.lef,$(TOP_LEFS)) $(LANE_FINAL_REVISION)/walker_lane.lef
-$(TOP_FINAL_REVISION)/fiber_walker.gds: $(TOP_FINAL)/fiber_walker.def $(LANE_FINAL_REVISION)/walker_lane.gds \
+$(TOP_FINAL_REVISION)/fiber_walker.gds: $(TOP_FINAL_REVISION)/fiber_walker.def $(LANE_FINAL_REVISION)/walker_lane.gds \
   $(LANE_FINAL_REVISION)/walker_lane.lef scripts/merge_gds.py
 	@mkdir -p $(@D)
 	$(MERGE_GDS) --tech $(TOP_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_FINAL_REVISION_LEFS)) \
@@ -80,7 +97,8 @@ $(TOP_FINAL_REVISION)/fiber_walker.gds: $(TOP_FINAL)/fiber_walker.def $(LANE_FIN
 	  --allow-empty 'fakeram.*' --top fiber_walker $< $(TOP_FINAL_REVISION)/partial.gds > $(TOP_FINAL_REVISION)/gds.log 2>&1
 	mv $(TOP_FINAL_REVISION)/partial.gds $@
 
-TOP_FINAL_REVISION_HANDOFF = $(TOP_HANDOFF) $(TOP_FINAL_REVISION)/fiber_walker.gds $(LANE_FINAL_HANDOFF)
+TOP_FINAL_REVISION_HANDOFF = $(TOP_FINAL_REVISION)/fiber_walker.def $(TOP_FINAL_REVISION)/fiber_walker.v \
+  $(TOP_FINAL_REVISION)/fiber_walker.gds $(LANE_FINAL_HANDOFF)
 top-final-revision: $(TOP_FINAL_REVISION_HANDOFF)
 signoff-top-final-revision: $(TOP_FINAL_REVISION_HANDOFF)
 	$(SIGNOFF_RUN) signoff/fiber_walker_final.toml

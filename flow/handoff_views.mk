@@ -32,27 +32,25 @@ top_view_env = $(TOP_VIEW_ENV) FLOW_BLOCK_LEF=$(1)/walker_lane.lef FLOW_BLOCK_LI
 
 # $(call top_views,CONFIGURATION,LANE CONFIGURATION)
 define top_views
-$(call level_views,$(1),fiber_walker,$(BUILD)/fiber_walker/route/2_eco.odb,$(call top_view_env,$(BUILD)/$(2)/final))
+$(call level_views,$(1),fiber_walker,$(BUILD)/$(1)/route/2_eco.odb,$(call top_view_env,$(BUILD)/$(2)/final))
 $(VIEWS)/$(1).work/views.sdc: constraints/fiber_walker.func.sdc
 	@mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@
-$(VIEWS)/$(1)/fiber_walker_%.lib: $(BUILD)/fiber_walker/route/2_eco.odb $(VIEWS)/$(1).work/views.sdc flow/final_views.tcl \
+$(VIEWS)/$(1)/fiber_walker_%.lib: $(BUILD)/$(1)/route/2_eco.odb $(VIEWS)/$(1).work/views.sdc flow/final_views.tcl \
   flow/load.tcl flow/top/settings.tcl $($(2)_HANDOFF)
 	@mkdir -p $$(@D)
 	$(call top_view_env,$(BUILD)/$(2)/final) FLOW_SDC=$(VIEWS)/$(1).work/views.sdc FLOW_CORNERS=$$(call view_corner,$$*) \
-	  FLOW_IN=$(BUILD)/fiber_walker/route/2_eco.odb FLOW_OUT=$$@ $$(if $$(filter ss,$$*),FLOW_LEF=$(VIEWS)/$(1)/fiber_walker.lef) \
+	  FLOW_IN=$(BUILD)/$(1)/route/2_eco.odb FLOW_OUT=$$@ $$(if $$(filter ss,$$*),FLOW_LEF=$(VIEWS)/$(1)/fiber_walker.lef) \
 	  $$(LAYOUT) -log $(VIEWS)/$(1).work/fiber_walker_$$*.log flow/final_views.tcl > /dev/null
 $(VIEWS)/$(1)/fiber_walker_%.spef: $(VIEWS)/$(1)/fiber_walker_%.lib ;
 $(VIEWS)/$(1)/fiber_walker.lef: $(VIEWS)/$(1)/fiber_walker_ss.lib ;
-$(VIEWS)/$(1)/fiber_walker.v: $(BUILD)/fiber_walker/final/fiber_walker.v
+$(VIEWS)/$(1)/fiber_walker.v: $(BUILD)/$(1)/final/fiber_walker.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 $(eval $(call top_views,fiber_walker,walker_lane))
 $(eval $(call top_views,fiber_walker_final,walker_lane_final))
-$(VIEWS)/fiber_walker/fiber_walker.gds: $(BUILD)/fiber_walker/final/fiber_walker.gds
-	cp $< $@
-$(VIEWS)/fiber_walker_final/fiber_walker.gds: $(BUILD)/fiber_walker_final/final/fiber_walker.gds
+$(VIEWS)/%/fiber_walker.gds: $(BUILD)/%/final/fiber_walker.gds
 	cp $< $@
 
 .PHONY: handoff

@@ -8,14 +8,15 @@ lane_views = "build/walker_lane_final/final"
 
 [files]
 synth = "build/fiber_walker/synth/fiber_walker.v"
-def = "build/fiber_walker/final/fiber_walker.def"
+def = "build/fiber_walker_final/final/fiber_walker.def"
 gds = "build/fiber_walker_final/final/fiber_walker.gds"
 
-# The final revision keeps the base top's routed layout, with the final lane's views and GDS.
+# The final revision keeps the base top's routed layout, with the final lane's views and GDS, and its ECO stage
+# adds only buffers and resizes cells.
 [frozen]
 start = "build/fiber_walker/final/fiber_walker.def"
 keep = ["logic", "pins", "pin_order", "outline"]
-reason = "union mode changes only the lane, so the top's netlist, pins and outline stay those of the base revision"
+reason = "union mode changes only the lane, so the top's logic, pins and outline stay those of the base revision"
 
 [[mode]]
 name = "func"

@@ -25,6 +25,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+# The final revision's lane keeps the base lane's pins but not its port drivers, and some of its outputs come
+# from a plain inverter. Its top, the base top's routed layout on that lane's views, has the slews at the lane
+# pins repaired first.
+if {[info exists ::env(FLOW_ECO_SLEWS)]} {
+  repair_design -slew_margin 20
+}
 repair_timing -hold -hold_margin $hold_margin
 set added {}
 foreach inst [$block getInsts] {
@@ -40,7 +46,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "hold buffers added: [llength $added]"
+puts "buffers added: [llength $added]"
 
 # incremental route of the nets that gained a buffer
 foreach inst $added {
