@@ -1,6 +1,39 @@
 --- a/tb/lane/walker_lane_tb.sv
 +++ b/tb/lane/walker_lane_tb.sv
-@@ -739,7 +739,14 @@
+@@ -572,6 +572,8 @@
+   longint lost_probe = 0;
+   longint lost_emit = 0;
+   longint busy = 0;
++  logic refused_previous = 1'b0;
++  logic refused_earlier = 1'b0;
+ 
+   // per task, when tasks are sent one at a time
+   int walk_task = 0;
+@@ -603,6 +605,8 @@
+ 
+     if (loaded && reset_acted && !rst_n) begin
+       held = 0;
++      refused_previous = 1'b0;
++      refused_earlier = 1'b0;
+       lane_idle <= 1'b1;
+       if (rst_n_before) begin
+         for (int t = 0; t < task_count; t++) begin
+@@ -677,6 +681,14 @@
+       if (ctl_counted_s && !ctl_step_s && !(ctl_lost_window_s || ctl_lost_probe_s || ctl_lost_emit_s))
+         fail("a counted cycle with neither a step nor a cause");
+       if (ctl_counted_s && runs_pending) fail("a cycle counted while a run is still arriving");
++
++      // ctl_lost_emit describes the cycle before, and an emitter is full only after the merge has refused
++      // a slot. The refusal may lie one cycle earlier still, as the emitter judges its room before the handshake.
++      if (ctl_lost_emit_s && !(refused_previous || refused_earlier))
++        fail("a cycle lost to a full emitter without a slot refused in that cycle or the one before");
++      refused_earlier = refused_previous;
++      refused_previous = tuple_valid_s && !tuple_ready;
++
+       if (ctl_counted_s) counted++;
+       if (ctl_counted_s && ctl_step_s) steps++;
+       if (!ctl_counted_s && ctl_step_s) uncounted_steps++;
+@@ -739,7 +751,14 @@
      rst_port_n = 1'b1;
  
      if (flags[FLAG_RESET]) begin
