@@ -1,6 +1,37 @@
 Scan shift and reset X check on the final netlists
 ==================================================
 
+The chains now run in the RTL's order (review finding L1): core chain ``4n + c`` enters lane ``n`` chain ``c`` from its ``scan_in`` port, and the top's own flops follow. Both revisions were simulated again on the netlists of the run record "Top ECO and the final revision", with ``make scan-shift xcheck`` for the base revision and the same targets with ``SCAN_SIM_LANE`` set to the final lane's netlist for the final revision. Every chain and every reset check passed:
+
+::
+
+    walker_lane: scan shift passed, 4 chains, 4540 scan flops
+    fiber_walker: scan shift passed, 18 chains, 26474 scan flops
+    walker_lane: scan shift passed, 4 chains, 4608 scan flops         (final revision)
+    fiber_walker: scan shift passed, 18 chains, 26746 scan flops      (final revision)
+    walker_lane: reset X check passed, 440 samples over 40 cycles, no control output unknown
+    fiber_walker: reset X check passed, 585 samples over 48 cycles, no control output unknown
+
+========  =====  =====  ============  ======  ==============  ==============================================
+Revision  Level  Chain  Clock         Length  Polarity        Made of
+========  =====  =====  ============  ======  ==============  ==============================================
+base      lane   0-3    ``clk_core``  1,135   inverts         lane flops only
+base      top    0      ``clk_core``  1,583   inverts         lane 0 chain 0, then 448 top flops
+base      top    1-15   ``clk_core``  1,584   keeps polarity  lane ``n`` chain ``c``, then 449 top flops
+final     lane   0-3    ``clk_core``  1,152   keeps polarity  lane flops only
+final     top    0      ``clk_core``  1,600   keeps polarity  lane 0 chain 0, then 448 top flops
+final     top    1-15   ``clk_core``  1,601   inverts         lane ``n`` chain ``c``, then 449 top flops
+both      top    16     ``clk_cfg``   105     inverts         top flops only
+both      top    17     ``clk_noc``   1,026   keeps polarity  top flops only
+========  =====  =====  ============  ======  ==============  ==============================================
+
+The chain trace now also fails a chain whose top flops lie ahead of its lane chain. On the netlist of the earlier order (run G of "Top, fourth routed sign-off") it reported ``FAIL  chain 0 holds 448 own flops ahead of u_lane0 chain 0, whose scan input the RTL connects to scan_in[0]`` and the same for chains 1 to 15. The self-tests below were not run again.
+
+The rest of this record describes the first simulation, in the earlier order.
+
+Earlier order
+-------------
+
 Both levels were simulated at gate level on the final netlists that the hand-off figures were measured on (lane ``ebf73510b679``, top ``cbda287ec100``, the first digits of SHA-256), with no rebuild::
 
     make scan-shift xcheck scan-selftest xcheck-selftest
