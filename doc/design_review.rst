@@ -99,7 +99,7 @@ Findings
      - The top RTL ties each lane's ``scan_in`` to a top ``scan_in`` port, while the stitch put the top segment in front of the lane chain. The 16 lane scan inputs were then driven from the last flop of a top segment, which equivalence cannot match to the RTL, so the top ended OPEN on equivalence and the RTL match although its logic was equal.
      - medium
      - Each core chain runs from its ``scan_in`` port through the lane chain, then through the top segment, to its ``scan_out`` port (``flow/top/stitch.tcl``). The floorplan check fails a lane scan input that no ``scan_in`` port feeds, and the chain trace of the shift simulation fails a chain with top flops ahead of its lane chain. Both were seen to fail on the routed top of run G.
-     - The top's whole sign-off run with equivalence and the RTL match passing on every lane input, and ``make scan-shift`` through every chain in the new order (run record "Base revision, one clean sign-off run").
+     - The top's whole sign-off runs with equivalence and the RTL match passing on every lane input (run records "Base revision, one clean sign-off run" and "Top ECO and the final revision"), and ``make scan-shift`` through every chain in the new order in both revisions (run record "Scan shift and reset X check on the final netlists").
    * - U1
      - Union mode descends with the present operands only, which the plan gave to the core alone. Depth 2, mask 4'b0011, operand 0 holding 1 and 5 with the children {10} and {20}, operand 1 holding 5 with the child {20, 30}: the model gives (10, 4'b0001), (20, 4'b0011), (30, 4'b0010), while a sequencer that returns as in intersect mode gives (10, 4'b0001), (20, 4'b0001) and loses 30.
      - high

@@ -29,7 +29,7 @@ Each SDC is written from the level's final database. Its port delays are numbers
 Revisions
 ---------
 
-The final revision adds union mode (opcode 1) inside the lane. The block's RTL, netlist, floorplan, pins and outline are those of the base revision, and so are the lane's outline and pins. The frozen checks of the final revision's sign-off runs compare them with the base revision's routed layouts. Between the revisions these views differ: the lane's GDS, netlist, Liberty, SPEF and SDC, and the block's GDS and Liberty, which carry the final lane. The lane's SDC holds the same budgets in both revisions, counted from each layout's own clock tree. The block's LEF, netlist, SPEF and SDC are the same in both revisions, and so is the lane's LEF.
+The final revision adds union mode (opcode 1) inside the lane. The block's RTL, floorplan, pins and outline are those of the base revision, and so are the lane's outline and pins. The block's netlist differs only by the buffers and cell sizes of an ECO stage that repairs the slews at the lane pins, because the final lane drives some outputs from a smaller cell. The frozen checks of the final revision's sign-off runs compare pins, pin order and outline at both levels, and the block's logic, with the base revision's routed layouts. Between the revisions every view differs in content except the LEF pins and outlines. The constraints hold the same budgets in both revisions, counted from each layout's own clock tree.
 
 Software cannot tell the revisions apart at the ports, because ``ID`` reads the same value in both. A base block answers a union task as a reserved task: it emits only the end-only slot, counts the task in ``TASKS_RESERVED`` and raises ``IRQ_STATUS.RESERVED_TASK``. Software that sends union tasks must therefore take the revision from the chip's own identification, or check ``TASKS_RESERVED`` after its first union task.
 
