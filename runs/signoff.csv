@@ -15,6 +15,22 @@ fiber_walker,setup_slack_ns,0.018794
 fiber_walker,synth_cells,20037
 fiber_walker,timed_endpoints,38702
 fiber_walker,wire_length_um,801558
+fiber_walker_final,bench_cycles,13392
+fiber_walker_final,bench_lane_steps_per_cycle,1
+fiber_walker_final,bench_steps_per_cycle,4
+fiber_walker_final,cell_area_um2,6269.79
+fiber_walker_final,core_area_um2,92775.5
+fiber_walker_final,die_area_um2,93481.1
+fiber_walker_final,excepted_endpoints,8
+fiber_walker_final,exceptions,12
+fiber_walker_final,hold_slack_ns,0.014823
+fiber_walker_final,max_delays_ns,1
+fiber_walker_final,period_ns,1.176
+fiber_walker_final,power_mw,166.833
+fiber_walker_final,setup_slack_ns,0.018715
+fiber_walker_final,synth_cells,20037
+fiber_walker_final,timed_endpoints,38702
+fiber_walker_final,wire_length_um,801627
 walker_lane,bench_lane_steps_per_cycle,1
 walker_lane,cell_area_um2,4277.32
 walker_lane,core_area_um2,11675.7
