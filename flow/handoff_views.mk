@@ -1,6 +1,6 @@
 # Hand-off views of both revisions at both levels, in $(VIEWS)/CONFIGURATION: GDS, LEF, Liberty at SS, TT and FF,
 # the final netlist, SPEF per corner and one SDC per mode. Each SDC is written from the final database with the
-# port budgets as numbers, so it stands without the sign-off command's helper script.
+# port budgets as numbers, so it stands without the SDC script of the sign-off command.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
