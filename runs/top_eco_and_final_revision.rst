@@ -68,7 +68,7 @@ The stage added 163 buffers and resized 71 cells. The run ended SIGNOFF PASS wit
     PASS  levels       1 of 1 items passed
     SIGNOFF PASS fiber_walker_final: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Its setup slack is +18.7 ps at SS and its hold slack +14.8 ps at FF, its drop 1.67% with each lane at the final lane's 27.08 mW, its power 166.8 mW, and its workload runs at 4.0 steps per counted cycle with 1.0 in every lane, union tasks included. Its mutation run caught 28 of 30 (93.3%) and 19 of 20 in control logic. Besides the merge pointer's reset, which changes only the interleaving of lanes, two mutants inside the patched lane survive and are not yet analysed::
+Its setup slack is +18.7 ps at SS and its hold slack +14.8 ps at FF, its drop 1.67% with each lane at the final lane's 27.08 mW, its power 166.8 mW, and its workload runs at 4.0 steps per counted cycle with 1.0 in every lane, union tasks included. Its mutation run caught 28 of 30 (93.3%) and 19 of 20 in control logic. Besides the merge pointer's reset, which changes only the interleaving of lanes, two mutants inside the patched lane survive with no better test yet (the README gives a reading of each from the RTL, not confirmed by a run)::
 
     survivor 27 (all): .../revision_final/rtl/lane/intersect_core.sv:67: u_lane0.g_operand[0].u_window.active stuck at 1
         in 'm != k && active[m] && below[k][j][m]', in the logic of u_lane0.u_core.hit
