@@ -159,7 +159,7 @@ Reference model
 Test plan
 ---------
 
-The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar and the merge around one ``walker_lane``. Its crossbar answers run requests in order, one entry per cycle, from the memory image of the case. It checks every slot against the expected slots of its tag, and it checks the rules of the sections "Reading the operands", "Lane behaviour" and "Throughput" in every cycle of every run, once the first reset has acted. At the end of every run without a reset it compares the number of steps with the reference model's. Where no advance moves a head by four entries or more, the smallest window that the lane accepts, it allows a step fewer only for a level that ends on an advance, and it expects no cycle lost to a probe. Where ``tuple_ready`` stays high, it expects no cycle lost to a full emitter. The testbench judges copies of the lane's outputs taken 100 ps before each rising edge and changes its inputs 100 ps after it, so that no result depends on the simulator's order of processes at the edge. In the random runs the task port changes three quarters into the cycle instead, so a lane that samples it other than on the rising edge takes a wrong task. The run ``run_boundary`` sends one task at a time and judges every walk on its own: its steps, a probe in every walk that has to skip past a window of twelve in a resident run, and a bound on the cycles lost to the empty window, which a search keeps to the refill after each far advance. Every run takes its case with ``+case=NAME`` (or ``+test=workload``) and its random stream with ``+seed=N``. ``+union`` makes opcode 1 union for the final revision, whose cases are written with ``--union``. The last column names the finding of the Design review document that a run covers.
+The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar and the merge around one ``walker_lane``. Its crossbar answers run requests in order, one entry per cycle, from the memory image of the case. It checks every slot against the expected slots of its tag, and it checks the rules of the sections "Reading the operands", "Lane behaviour" and "Throughput" in every cycle of every run, once the first reset has acted. It fails a run of one entry that does not begin at position 0: such a run walks no entry, so it is the run of an empty fiber. At the end of every run without a reset it compares the number of steps with the reference model's. Where no advance moves a head by four entries or more, the smallest window that the lane accepts, it allows a step fewer only for a level that ends on an advance, and it expects no cycle lost to a probe. Where ``tuple_ready`` stays high, it expects no cycle lost to a full emitter. The testbench judges copies of the lane's outputs taken 100 ps before each rising edge and changes its inputs 100 ps after it, so that no result depends on the simulator's order of processes at the edge. In the random runs the task port changes three quarters into the cycle instead, so a lane that samples it other than on the rising edge takes a wrong task. The run ``run_boundary`` sends one task at a time and judges every walk on its own: its steps, a probe in every walk that has to skip past a window of twelve in a resident run, and a bound on the cycles lost to the empty window, which a search keeps to the refill after each far advance. Every run takes its case with ``+case=NAME`` (or ``+test=workload``) and its random stream with ``+seed=N``. ``+union`` makes opcode 1 union for the final revision, whose cases are written with ``--union``. The last column names the finding of the Design review document that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ The top testbench ``tb/top/fiber_walker_tb.sv`` covers the findings that lie out
      - Every step a match, steps and tuples per cycle, at most two slots per beat
      - R2
    * - ``+test=r3``
-     - Four concurrent tasks sharing operand 0, one without a match, checked per tag, then dispatch's choice of lane, and the walks of ``top_lanes`` one on each lane, whose ``LANE_STEPS`` may not exceed the steps of the reference model and whose ``LANE_LOST_PROBE`` must count a probe
+     - Four concurrent tasks sharing operand 0, one without a match, checked per tag, then dispatch's choice of lane, and the walks of ``top_lanes`` one on each lane, whose ``LANE_STEPS`` may not exceed the steps of the reference model and whose ``LANE_LOST_PROBE`` must count a probe in a walk that has to search and none in walks that move no head by four entries, among them walks that leave operand 0 out while its window still holds the end of the walk before
      - R3
    * - ``+test=r4``
      - Each reset at eight phases within the cycle with valid held high, NoC flits counted through it

@@ -224,9 +224,11 @@ class Case:
             lines = []
             for index, walk in enumerate(self.walks):
                 probe = 1 if index in self.probing else 0
+                # no head moves on by the smallest window in one advance, so the walk starts no search
+                calm = 1 if walk.longest < WINDOW_FEWEST else 0
                 # a galloping search replaces the entries that it skips, so the window loses at most its refill per far advance
                 window = WINDOW_MOST * (walk.far + walk.levels)
-                lines.append(window << 48 | probe << 32 | walk.fewest() << 16 | walk.steps)
+                lines.append(window << 48 | calm << 33 | probe << 32 | walk.fewest() << 16 | walk.steps)
             write_hex(f"{folder}/walks.hex", lines, 16)
 
     def summary(self):
@@ -679,6 +681,13 @@ def case_top_lanes(rng):
     for _ in range(NUM_LANES):
         case.probing.add(len(case.tasks))
         case.task([dense, even, sparse], 1, 0b0111, rng=rng)
+
+    # operands 1 and 2 without operand 0, whose window still holds the end of the walk before, above every
+    # entry of it; no head moves on by four entries, so no search starts, once on each lane
+    low = case.forests[1].add_root(leaf_fiber(range(100)))
+    third = case.forests[2].add_root(leaf_fiber(range(0, 100, 3)))
+    for _ in range(NUM_LANES):
+        case.task([None, low, third], 1, 0b0110, rng=rng)
     return case
 
 

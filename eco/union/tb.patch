@@ -1,6 +1,6 @@
 --- a/tb/lane/walker_lane_tb.sv
 +++ b/tb/lane/walker_lane_tb.sv
-@@ -572,6 +572,8 @@
+@@ -577,6 +577,8 @@
    longint lost_probe = 0;
    longint lost_emit = 0;
    longint busy = 0;
@@ -9,7 +9,7 @@
  
    // per task, when tasks are sent one at a time
    int walk_task = 0;
-@@ -603,6 +605,8 @@
+@@ -608,6 +610,8 @@
  
      if (loaded && reset_acted && !rst_n) begin
        held = 0;
@@ -18,7 +18,7 @@
        lane_idle <= 1'b1;
        if (rst_n_before) begin
          for (int t = 0; t < task_count; t++) begin
-@@ -677,6 +681,14 @@
+@@ -682,6 +686,14 @@
        if (ctl_counted_s && !ctl_step_s && !(ctl_lost_window_s || ctl_lost_probe_s || ctl_lost_emit_s))
          fail("a counted cycle with neither a step nor a cause");
        if (ctl_counted_s && runs_pending) fail("a cycle counted while a run is still arriving");
@@ -33,7 +33,7 @@
        if (ctl_counted_s) counted++;
        if (ctl_counted_s && ctl_step_s) steps++;
        if (!ctl_counted_s && ctl_step_s) uncounted_steps++;
-@@ -739,7 +751,14 @@
+@@ -744,7 +756,14 @@
      rst_port_n = 1'b1;
  
      if (flags[FLAG_RESET]) begin
@@ -102,7 +102,7 @@
          1: depth = (index / 4) % 2 == 0 ? 4'd0 : 4'd9 + 4'(next_random() % 7);
          2: mask = 4'd0;
          default: begin
-@@ -2290,6 +2301,7 @@
+@@ -2295,6 +2306,7 @@
        run_tasks_rotated(first_task, task_total, rotations[index], 100000);
        check_counters(names[index]);
        lane_figures(block_rate, lowest_rate, 0);

@@ -258,12 +258,12 @@ module walker_lane_tb;
     $readmemh({case_dir, "/image.hex"}, image, 0, image_words - 1);
     $readmemh({case_dir, "/tasks.hex"}, beats, 0, 2 * task_count - 1);
     $readmemh({case_dir, "/expect.hex"}, expected, 0, slot_count - 1);
-    // bits 47:33 of every line are zero, so a line that stays all ones was not read
+    // bits 47:34 of every line are zero, so a line that stays all ones was not read
     if (flags[FLAG_SERIAL]) begin
       for (int t = 0; t < task_count; t++) walk_expect[t] = '1;
       $readmemh({case_dir, "/walks.hex"}, walk_expect, 0, task_count - 1);
       for (int t = 0; t < task_count; t++) begin
-        if (walk_expect[t][47:33] != '0) begin
+        if (walk_expect[t][47:34] != '0) begin
           $display("ERROR case %s: walks.hex missing or short", case_name);
           $display("BENCH FAIL");
           $finish;
@@ -449,6 +449,11 @@ module walker_lane_tb;
         requests++;
         if (int'(seg_req_level_s) > deepest) fail($sformatf("run request at level %0d, below the deepest task", seg_req_level_s));
         if (seg_req_count_s == 0 || int'(seg_req_count_s) > RUN_MAX) fail($sformatf("run request of %0d entries", seg_req_count_s));
+        // a run begins with the entry before the first entry that it walks, so one of a single entry past position 0
+        // walks none: the run of an empty fiber
+        if (seg_req_count_s == 1 && seg_req_pos_s != 0)
+          fail($sformatf("run request of one entry at position %h, which walks no entry: operand %0d level %0d",
+                         seg_req_pos_s, seg_req_operand_s, seg_req_level_s));
         if (!read_mask[seg_req_operand_s]) fail($sformatf("run request for operand %0d, which no task of this case reads", seg_req_operand_s));
         if (outstanding[seg_req_operand_s]) fail($sformatf("second outstanding run request for operand %0d", seg_req_operand_s));
         if (!entry_in_image(entry_address(request, 0)) || !entry_in_image(entry_address(request, int'(request.count) - 1)))

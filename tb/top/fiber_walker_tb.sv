@@ -2123,15 +2123,18 @@ module fiber_walker_tb;
     logic [31:0] lost_probe;
     longint most [4];
     bit search [4];
+    bit calm [4];
     most = '{0, 0, 0, 0};
     search = '{0, 0, 0, 0};
+    calm = '{1, 1, 1, 1};
     for (int t = service_first; t < service_first + service_count; t++) begin
-      if (task_lane[t] < 0 || task_walk[t][47:33] != '0) begin
+      if (task_lane[t] < 0 || task_walk[t][47:34] != '0) begin
         fail($sformatf("task with tag %0d has no lane or no walk expectation", desc1[t][23:16]));
         return;
       end
       most[task_lane[t]] += longint'(task_walk[t][15:0]);
       if (task_walk[t][32]) search[task_lane[t]] = 1;
+      if (!task_walk[t][33]) calm[task_lane[t]] = 0;
     end
     for (int lane = 0; lane < 4; lane++) begin
       cfg_read(REG_LANE + 12'(32 * lane), steps);
@@ -2140,6 +2143,8 @@ module fiber_walker_tb;
       if (longint'(steps) > most[lane])
         fail($sformatf("lane %0d: %0d counted steps, above the %0d steps of its walks in the reference model", lane, steps, most[lane]));
       if (search[lane] && lost_probe == 0) fail($sformatf("lane %0d: no cycle lost to a probe in a walk that has to search", lane));
+      if (calm[lane] && lost_probe != 0)
+        fail($sformatf("lane %0d: %0d cycles lost to a probe in walks that move no head by the smallest window", lane, lost_probe));
     end
   endtask
 
