@@ -221,7 +221,7 @@ The top testbench ``tb/top/fiber_walker_tb.sv`` covers the findings that lie out
      - Every step a match, steps and tuples per cycle, at most two slots per beat
      - R2
    * - ``+test=r3``
-     - Four concurrent tasks sharing operand 0, one without a match, checked per tag, then dispatch's choice of lane, and the walks of ``top_lanes`` one on each lane, whose ``LANE_STEPS`` may not exceed the steps of the reference model and whose ``LANE_LOST_PROBE`` must count a probe in a walk that has to search and none in walks that move no head by four entries, among them walks that leave operand 0 out while its window still holds the end of the walk before
+     - Four concurrent tasks sharing operand 0, one without a match, checked per tag, then dispatch's choice of lane, and the walks of ``top_lanes`` one on each lane, whose ``LANE_STEPS`` may not exceed the steps of the reference model and whose ``LANE_LOST_PROBE`` must count a probe in a walk that has to search and none in walks that move no head by four entries, among them walks that leave operand 0 out while its window still holds the end of the walk before, and in three of them the first candidate of a dense operand takes every place of its window
      - R3
    * - ``+test=r4``
      - Each reset at eight phases within the cycle with valid held high, NoC flits counted through it

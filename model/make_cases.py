@@ -688,6 +688,22 @@ def case_top_lanes(rng):
     third = case.forests[2].add_root(leaf_fiber(range(0, 100, 3)))
     for _ in range(NUM_LANES):
         case.task([None, low, third], 1, 0b0110, rng=rng)
+
+    # a dense operand against one whose next entry lies 0 to 9 entries on, so that the dense operand's first
+    # candidate takes every place of its window once, with operand 0 left out while its window still holds the
+    # end of the second walk, above every entry; once for each other operand as the dense one, on each lane
+    skips = [6, 0, 1, 2, 3, 4, 5, 7, 8, 9]
+    coordinates = [sum(skips[:index + 1]) + index for index in range(len(skips))]
+    for dense_operand, gapped_operand in ((3, 1), (1, 2), (2, 3)):
+        # an unused fiber of 300 entries first, so that no line of these fibers was read by an earlier walk and
+        # the walks wait on memory while dispatch is judged
+        for operand in (dense_operand, gapped_operand):
+            case.forests[operand].add_root(leaf_fiber(range(300)))
+        roots = [None] * NUM_OPERANDS
+        roots[dense_operand] = case.forests[dense_operand].add_root(leaf_fiber(range(coordinates[-1] + 6)))
+        roots[gapped_operand] = case.forests[gapped_operand].add_root(leaf_fiber(coordinates))
+        for _ in range(NUM_LANES):
+            case.task(roots, 1, 1 << dense_operand | 1 << gapped_operand, rng=rng)
     return case
 
 
