@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at one level, with the RTL of its time. Runs F and FT are of the final revision, and C, T and T2 of the base revision. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
+Each row is one run of the flow at one level, with the RTL of its time. Runs F and FT are of the final revision, and C, T and T2 of the base revision. The release run rebuilt and signed off all four configurations of release 1.0 in one clean ``make signoff``. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
 
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps  Overflow  DRC  Area um2
@@ -30,6 +30,10 @@ latest top                     top    repair         -456.4  -1,620      +3.8   
 `top_eco_and_final`_ (T2)      top    sign-off       +18.8   0           +14.8    0         0    59,520
 `top_eco_and_final`_ (F)       lane   sign-off       +53.4   0           +13.4    0         0    7,303
 `top_eco_and_final`_ (FT)      top    sign-off       +18.7   0           +14.8    0         0    59,533
+`release_run`_ (base lane)     lane   sign-off       +37.0   0           +9.5     0         0    7,278
+`release_run`_ (base top)      top    sign-off       +18.8   0           +14.8    0         0    59,520
+`release_run`_ (final lane)    lane   sign-off       +53.4   0           +13.4    0         0    7,303
+`release_run`_ (final top)     top    sign-off       +18.7   0           +14.8    0         0    59,533
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 
 For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed top is pictured in ``fiber_walker_routed.png``.
@@ -49,6 +53,7 @@ The latest runs are pictured in ``walker_lane_placed.png`` and ``fiber_walker_pl
 .. _top_fourth_route: top_fourth_route.rst
 .. _base_clean_run: base_clean_run.rst
 .. _top_eco_and_final: top_eco_and_final_revision.rst
+.. _release_run: release_run.rst
 
 .. _top_second_route: top_second_route.rst
 .. _top_third_route: top_third_route.rst
