@@ -15,6 +15,15 @@ walker_lane_final_MODULE = walker_lane
 walker_lane_final_SOURCES = $(addprefix $(REVISION_FINAL)/,$(walker_lane_SOURCES))
 walker_lane_final_MACROS = $(walker_lane_MACROS)
 
+# The 1 GHz grade's lane is the final revision's function with the grade's patches of eco/grade_1g, under its own
+# constraints.
+REVISION_1G = $(BUILD)/revision_1g
+walker_lane_1g_DIR = lane
+walker_lane_1g_MODULE = walker_lane
+walker_lane_1g_SOURCES = $(addprefix $(REVISION_1G)/,$(walker_lane_SOURCES))
+walker_lane_1g_MACROS = $(walker_lane_MACROS)
+walker_lane_1g_SDC = constraints/walker_lane_1g.func.sdc
+
 fiber_walker_DIR = top
 fiber_walker_SOURCES = rtl/common/fw_pkg.sv $(sort $(wildcard rtl/top/*.sv)) rtl/lane/walker_lane.sv \
   rtl/common/cache_bank_ram.sv rtl/common/reset_sync.sv rtl/common/clock_gate.sv
@@ -26,6 +35,9 @@ fiber_walker_BLOCK_FILES = $(LANE_VIEWS)/walker_lane.lef $(LANE_VIEWS)/walker_la
 
 include tools/tools.mk
 -include model/murphi/model.mk
+
+# functional constraints of each level: its own where it names them, else its module's
+level_sdc = $(or $($(1)_SDC),constraints/$($(1)_MODULE).func.sdc)
 
 # layout script of each stage: the level's own where it has one
 stage_script = $(firstword $(wildcard flow/$($(1)_DIR)/$(2).tcl) flow/$(2).tcl)
@@ -47,17 +59,17 @@ FORCE:
 
 define level_rules
 # synthesis
-$(BUILD)/$(1)/synth/$($(1)_MODULE).hash: $($(1)_SOURCES) constraints/$($(1)_MODULE).func.sdc tools/synth.tcl $(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) FORCE
+$(BUILD)/$(1)/synth/$($(1)_MODULE).hash: $($(1)_SOURCES) $(call level_sdc,$(1)) tools/synth.tcl $(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) FORCE
 	$$(call update_hash,$($(1)_MODULE) $($(1)_MACROS))
 $(BUILD)/$(1)/synth/$($(1)_MODULE).v: $(BUILD)/$(1)/synth/$($(1)_MODULE).hash
 	rm -rf $$(@D)/stages
-	TOP=$($(1)_MODULE) OUT=$$(@D) SOURCES="$($(1)_SOURCES)" SDC=constraints/$($(1)_MODULE).func.sdc THREADS=$(THREADS) \
+	TOP=$($(1)_MODULE) OUT=$$(@D) SOURCES="$($(1)_SOURCES)" SDC=$(call level_sdc,$(1)) THREADS=$(THREADS) \
 	  MACROS="$($(1)_MACROS)" BLOCK=$($(1)_BLOCK) BLOCK_LIB=$(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) \
 	  $$(SYNTHESIZE) > $$(@D)/synth.log 2>&1
 	mv $$(@D)/synth.v $$@
 
 # layout stages, each from the database of the one before
-$(1)_LAYOUT_ENV = FLOW_LEVEL=$($(1)_MODULE) FLOW_LEVEL_DIR=$($(1)_DIR) FLOW_SCRIPTS=flow FLOW_SDC=constraints/$($(1)_MODULE).func.sdc \
+$(1)_LAYOUT_ENV = FLOW_LEVEL=$($(1)_MODULE) FLOW_LEVEL_DIR=$($(1)_DIR) FLOW_SCRIPTS=flow FLOW_SDC=$(call level_sdc,$(1)) \
   FLOW_MACROS="$($(1)_MACROS)" $(if $($(1)_BLOCK),FLOW_BLOCK_LEF=$(LANE_VIEWS)/walker_lane.lef \
   FLOW_BLOCK_LIB_SLOW=$(LANE_VIEWS)/walker_lane_ss.lib FLOW_BLOCK_LIB_FAST=$(LANE_VIEWS)/walker_lane_ff.lib)
 $(BUILD)/$(1)/place/1_floorplan.input = $(BUILD)/$(1)/synth/$($(1)_MODULE).v
@@ -69,10 +81,10 @@ $(BUILD)/$(1)/place/6_scan.input = $(BUILD)/$(1)/place/5_pdn.odb
 $(BUILD)/$(1)/place/7_place.input = $(BUILD)/$(1)/place/6_scan.odb
 $(BUILD)/$(1)/place/8_repair.input = $(BUILD)/$(1)/place/7_place.odb
 endef
-LEVELS = walker_lane walker_lane_final fiber_walker
+LEVELS = walker_lane walker_lane_final walker_lane_1g fiber_walker
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-stage_inputs = $($(1).input) flow/load.tcl $(LAYOUT_HOOKS) flow/$($(2)_DIR)/settings.tcl constraints/$($(2)_MODULE).func.sdc \
+stage_inputs = $($(1).input) flow/load.tcl $(LAYOUT_HOOKS) flow/$($(2)_DIR)/settings.tcl $(call level_sdc,$(2)) \
   $(call stage_script,$(2),$(call stage_name,$(notdir $(1)))) $(if $($(2)_BLOCK),$(fiber_walker_BLOCK_FILES)) \
   $(wildcard flow/$($(2)_DIR)/pin_placement.tcl)
 
@@ -168,6 +180,19 @@ $(REVISION_FINAL)/applied: $(UNION_PATCHES) $(shell find rtl tb -type f)
 $(walker_lane_final_SOURCES): $(REVISION_FINAL)/applied ;
 final-sources: $(REVISION_FINAL)/applied
 .PHONY: final-sources
+
+# The 1 GHz grade's sources: the final revision's, with the grade's patches of eco/grade_1g applied after the
+# union patches, in a copy under build/.
+GRADE_1G_PATCHES = $(sort $(wildcard eco/grade_1g/*.patch))
+$(REVISION_1G)/applied: $(UNION_PATCHES) $(GRADE_1G_PATCHES) $(shell find rtl tb -type f)
+	rm -rf $(REVISION_1G) && mkdir -p $(REVISION_1G)
+	cp -r rtl tb $(REVISION_1G)/
+	for patch in $(UNION_PATCHES) $(GRADE_1G_PATCHES) ; do \
+	  patch -p1 --no-backup-if-mismatch -d $(REVISION_1G) < $$patch || exit 1 ; done
+	touch $@
+$(walker_lane_1g_SOURCES): $(REVISION_1G)/applied ;
+grade-1g-sources: $(REVISION_1G)/applied
+.PHONY: grade-1g-sources
 
 # clock tree, routing, GDS and hand-off views of both levels
 include flow/backend.mk

@@ -53,7 +53,7 @@ Macros            3,001 um2       4 x ``fakeram7_128x64``, 1 x ``fakeram7_64x256
 Core less macros  8,675 um2
 ================  ==============  ================================================
 
-The outline is fixed so that the base revision's final standard-cell area (without fill, decap and tap cells) is 50% of the core area less the macros, which is 4,338 um2. ``WINDOW_DEPTH`` is 10, the depth whose lane comes nearest 26,000 placed cells at the first placement with repair (see the run record "Window depth and lane outline"). The first routed lane, in a core of 1,760 sites, came to 4,291 um2 of cells, 51.8% of its 8,290 um2, because the clock tree and the hold buffers of the clock tree stage added 4.5 points to the 47.3% of the placement. The core was then widened to 1,820 sites, where the same cell area is 49.5%, and the first placement with repair comes to 46.1%. The final revision adds about 8% of logic and then comes to about 54% in the same outline.
+The outline is fixed so that the base revision's final standard-cell area (without fill, decap and tap cells) is 50% of the core area less the macros, which is 4,338 um2. ``WINDOW_DEPTH`` is 10, the depth whose lane comes nearest 26,000 placed cells at the first placement with repair (see the run record "Window depth and lane outline"). The first routed lane, in a core of 1,760 sites, came to 4,291 um2 of cells, 51.8% of its 8,290 um2, because the clock tree and the hold buffers of the clock tree stage added 4.5 points to the 47.3% of the placement. The core was then widened to 1,820 sites, where the same cell area is 49.5%, and the first placement with repair comes to 46.1%. The plan expected the final revision to add about 8% of logic and to come to about 54% in the same outline. It measured 49.60% in run 1.0 (``runs/release_run.rst``), against 49.31% for the base lane: union mode added 0.7% of lane logic, because it reuses the intersect core's compares and the sequencer's level state and adds only the operand sets, the live-head minimum and their selects.
 
 Every macro stands flush with a core edge, with its pin side turned to the logic it serves. The position stack (``fakeram7_64x256``, 33.25 x 46.8) is at the south-west corner in MY, facing east into the level sequencer, which sits between it and the task pins. Segment buffers 0 and 1 (``fakeram7_128x64``, 16.72 x 21.6) stand on top of it at the west edge in MY, and segment buffers 2 and 3 at the same height at the east edge in R0, each facing its galloping search unit and lookahead window. The intersect core takes the middle between the two pairs, and the tuple emitter the south-east quarter next to the tuple pins. Stacked macros in a column keep one row (0.27 um) apart, because an SRAM's lowest pin lies 0.048 um above its lower edge and the M4 obstruction of the macro below needs 0.072 um of spacing to the wire that reaches it. The rows cut 2 um from every macro leave no row piece between them.
 
@@ -89,6 +89,28 @@ Ports              Dir   Outside  Inside  Derivation
 =================  ====  =======  ======  ========================================================
 
 The lane's own paths to these ports are short where the ports are registered (``seg_rsp_*`` goes straight into registers), so the larger share goes to the top where it drives or collects across the die. In shift mode every port takes 30% of the 10 ns period.
+
+Lane port budgets at 1 GHz
+--------------------------
+
+At 1.000 ns the period less the setup uncertainty is 965 ps, 176 ps less than at 850 MHz, and the pins, macro places and top floorplan stay. Each port's 176 ps are split between lane and top from a flat reading of release 1.0's final top with its four final lanes, timed at the grade's periods at SS (run 1.0's databases): for the worst path through each group of lane pins, the time from its launching clock to the lane pin on the first side and from the pin to the capture on the other. The outside figure is the top's share counted from the mean clock arrival of the lane's registers, as at 850 MHz. The last two columns give the measured split and the flat slack at 1.000 ns of that release layout.
+
+=================  ====  =======  ======  =============================  ===========  ====================================================================
+Ports              Dir   Outside  Inside  Release, top / lane (ps)       Flat slack   Derivation
+=================  ====  =======  ======  =============================  ===========  ====================================================================
+``task_*``         in    420      545     700 / 167                      +0.4         the top's broadcast from dispatch to lane 3 runs through four BUFx2 that repair at 1.176 ns left; sized at 1.000 ns, 300 um of buffered wire and the register take about 400
+``task_ready``     out   650      315     695 / 227                      +186         the lane drives its registered ready; the top's lane choice and its register take the rest
+``tuple_*``        out   420      545     362 / 481                      -92          the top's share holds the merge's entry clock gates (83 ps of setup) and their early clock; the lane's share holds its registered reset into ``tuple_valid``
+``tuple_ready``    in    350      615     349 / 525                      +68          as at 850 MHz
+``seg_req_*``      out   470      495     494 / 425                      +170         as at 850 MHz
+``seg_req_ready``  in    470      495     367 / 494                      +192         as at 850 MHz
+``seg_rsp_*``      in    400      565     369 / 498                      +336         the crossbar's return registers are up to 150 um away; the lane registers the entries at once
+``ctl_*``          out   250      715     217 (after the lane)           +53          the lane's status flags are registered; through ``task_*`` or ``tuple_ready`` the lane keeps 295 or 365 ps for its own logic (281 measured)
+``rst_n``          in    350      615     353 / 520                      +329         as at 850 MHz
+``scan_*``         both  30%      70%     --                             --           as at the top
+=================  ====  =======  ======  =============================  ===========  ====================================================================
+
+The lane side of the release lane, timed alone at 1.000 ns against these budgets, misses by 13 ps on ``task_valid`` into a context clock gate and by 11 ps on ``task_opcode`` through to ``ctl_task_reserved``; the lane's synthesis and repair at 1.000 ns are to take both. The top's share is over its budget on ``task_*`` (700 against 420), ``task_ready`` (695 against 650) and ``tuple_*`` (362, and 130 more from the gate's early clock, against 420), which the top's repair and clock tree at 1.000 ns are to take. The flat figure at each lane pin is read against this split on the placed top, before routing.
 
 Power grid
 ----------

@@ -1,0 +1,94 @@
+include = "signoff/walker_lane_1g.limits.toml"
+design = "designs/walker_lane_1g.json"
+
+[files]
+synth = "build/walker_lane_1g/synth/walker_lane.v"
+def = "build/walker_lane_1g/final/walker_lane.def"
+gds = "build/walker_lane_1g/final/walker_lane.gds"
+
+# The 1 GHz grade is placed and routed anew inside the base lane's outline and pins.
+[frozen]
+start = "build/walker_lane/final/walker_lane.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the top floorplan and every lane pin are shared by both revisions and the 1 GHz grade"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/walker_lane_1g.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/walker_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# port budgets of the lane, derived from the top floorplan in the floorplan document, "Lane port budgets at 1 GHz"
+[[timing.port]]
+name = ["task_*", "tuple_valid", "tuple_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["task_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["tuple_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["seg_req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["seg_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["ctl_*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["tuple_data[164]", "tuple_data[174]", "tuple_data[175]", "tuple_data[176]", "tuple_data[177]", "tuple_data[178]", "tuple_data[179]", "tuple_data[180]", "tuple_data[181]", "tuple_data[182]", "tuple_data[183]", "tuple_data[184]", "tuple_data[185]", "tuple_data[186]", "tuple_data[187]", "tuple_data[188]", "tuple_data[189]", "tuple_data[190]", "tuple_data[191]"]
+reason = "every slot that a lane emits is valid, and bits 191:174 of a slot are zero by the slot format"
