@@ -70,7 +70,11 @@ def main():
     if errors:
         sys.exit(f"{errors} errors, no GDS written")
 
-    merged.write(args.output)
+    # The time stamps of the library and its structures are written as zero, so that a rebuild from the same
+    # DEF gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.output, options)
     print(f"wrote {args.output}: {merged.cells()} cells")
 
 
