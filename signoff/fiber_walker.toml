@@ -51,7 +51,7 @@ reason = "scan chains are stitched by location after the first global placement"
 
 [[allow]]
 what = "constant_output"
-names = ["mem_arlen", "mem_arsize", "mem_arburst", "mem_araddr"]
+names = ["mem_arlen", "mem_arsize", "mem_arburst", "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]", "mem_araddr[5]", "mem_araddr[6]", "mem_araddr[7]", "mem_araddr[8]"]
 reason = "every read is one aligned 512-byte line, so the burst fields and address bits 8:0 are fixed"
 
 [[allow]]
