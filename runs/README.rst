@@ -11,8 +11,6 @@ Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps
 `top_scan_enable`_ (after)     top    repair         -164.0  -790        +5.1     0.099     --   54,901
 `top_lane_reset_view`_ (lane)  lane   repair         +57.4   0           +5.4     0.099     --   6,436
 `top_lane_reset_view`_ (top)   top    repair         -178.4  -1,102      +5.2     0.099     --   54,900
-latest lane                    lane   repair         +24.6   0           +5.2     0.099     --   6,508
-latest top                     top    repair         -456.4  -1,620      +3.8     0.100     --   54,656
 `window_depth`_ (depth 10)     lane   repair         +43.0   0           +5.2     --        --   --
 `lane_first_route`_            lane   sign-off       +39.8   0           +11.7    0         3    6,854
 `lane_port_buffers`_           lane   sign-off       +37.8   0           +11.0    0         3    7,276
@@ -38,7 +36,7 @@ latest top                     top    repair         -456.4  -1,620      +3.8   
 
 For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed top is pictured in ``fiber_walker_routed.png``.
 
-The latest runs are pictured in ``walker_lane_placed.png`` and ``fiber_walker_placed.png`` (``make pictures``), and the routed lane in ``walker_lane_routed.png``.
+The placed base lane and base top of the release run (run 1.0, the placed databases of its clean ``make signoff``) are pictured in ``walker_lane_placed.png`` and ``fiber_walker_placed.png`` (``make pictures``), and the routed lane in ``walker_lane_routed.png``.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_scan_enable: top_scan_enable.rst

@@ -1,7 +1,7 @@
 Release run of 1.0
 ==================
 
-``make signoff`` ran once, uninterrupted, in a fresh clone of commit 1e03f41, with an empty ``build/``, the locked limits beside the checkout, no ``HOME``, and the thread counts pinned (``THREADS=8 SIGNOFF_THREADS=8``). It rebuilt all four configurations from committed files to GDS, signed each off with ``--record``, and ran every own script of both revisions: flat timing, utilization, SLVT share, port skew and insertion delay, the shift simulation through every chain, the reset X check, their self-tests on bad inputs, and the reading of every hand-off SDC alone. It started at 10:28 UTC and ended at 14:50 UTC with exit status 0. Commit 1e03f41 is release 1.0, tagged ``v1.0``.
+``make signoff`` ran once, uninterrupted, in a fresh clone of commit 1e03f41, with an empty ``build/``, the locked limits beside the checkout, no ``HOME``, and the thread counts pinned (``THREADS=8 SIGNOFF_THREADS=8``). It rebuilt all four configurations from committed files to GDS, signed each off with ``--record``, and ran every own script of both revisions: flat timing, utilization, SLVT share, port skew and insertion delay, the shift simulation through every chain, the reset X check, their self-tests on bad inputs, and the reading of every hand-off SDC alone. It started at 10:28 UTC and ended at 14:50 UTC with exit status 0. Commit 1e03f41 is release 1.0.
 
 While it ran, ``signoff run signoff/NAME.toml --release -j 6`` (``-j 4`` for the final lane) ran on each configuration in the same clone, each with its own ``--out``, once that configuration's layout and sign-off report stood.
 
