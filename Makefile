@@ -33,11 +33,24 @@ fiber_walker_BLOCK = walker_lane
 LANE_VIEWS = $(BUILD)/walker_lane/views
 fiber_walker_BLOCK_FILES = $(LANE_VIEWS)/walker_lane.lef $(LANE_VIEWS)/walker_lane_ss.lib $(LANE_VIEWS)/walker_lane_ff.lib
 
+# The 1 GHz grade's top is its own database in the base top's floorplan, on the routed views of walker_lane_1g
+# from synthesis on, under its own constraints.
+fiber_walker_1g_DIR = top
+fiber_walker_1g_SOURCES = $(addprefix $(REVISION_1G)/,$(fiber_walker_SOURCES))
+fiber_walker_1g_MACROS = $(fiber_walker_MACROS)
+fiber_walker_1g_MODULE = fiber_walker
+fiber_walker_1g_BLOCK = walker_lane
+fiber_walker_1g_BLOCK_VIEWS = $(BUILD)/walker_lane_1g/final
+fiber_walker_1g_SDC = constraints/fiber_walker_1g.func.sdc
+
 include tools/tools.mk
 -include model/murphi/model.mk
 
 # functional constraints of each level: its own where it names them, else its module's
 level_sdc = $(or $($(1)_SDC),constraints/$($(1)_MODULE).func.sdc)
+# a top's lane views: its own where it names them, else the placed base lane's
+block_views = $(or $($(1)_BLOCK_VIEWS),$(LANE_VIEWS))
+block_files = $(addprefix $(call block_views,$(1))/,walker_lane.lef walker_lane_ss.lib walker_lane_ff.lib)
 
 # layout script of each stage: the level's own where it has one
 stage_script = $(firstword $(wildcard flow/$($(1)_DIR)/$(2).tcl) flow/$(2).tcl)
@@ -59,19 +72,19 @@ FORCE:
 
 define level_rules
 # synthesis
-$(BUILD)/$(1)/synth/$($(1)_MODULE).hash: $($(1)_SOURCES) $(call level_sdc,$(1)) tools/synth.tcl $(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) FORCE
+$(BUILD)/$(1)/synth/$($(1)_MODULE).hash: $($(1)_SOURCES) $(call level_sdc,$(1)) tools/synth.tcl $(if $($(1)_BLOCK),$(call block_views,$(1))/walker_lane_ss.lib) FORCE
 	$$(call update_hash,$($(1)_MODULE) $($(1)_MACROS))
 $(BUILD)/$(1)/synth/$($(1)_MODULE).v: $(BUILD)/$(1)/synth/$($(1)_MODULE).hash
 	rm -rf $$(@D)/stages
 	TOP=$($(1)_MODULE) OUT=$$(@D) SOURCES="$($(1)_SOURCES)" SDC=$(call level_sdc,$(1)) THREADS=$(THREADS) \
-	  MACROS="$($(1)_MACROS)" BLOCK=$($(1)_BLOCK) BLOCK_LIB=$(if $($(1)_BLOCK),$(LANE_VIEWS)/walker_lane_ss.lib) \
+	  MACROS="$($(1)_MACROS)" BLOCK=$($(1)_BLOCK) BLOCK_LIB=$(if $($(1)_BLOCK),$(call block_views,$(1))/walker_lane_ss.lib) \
 	  $$(SYNTHESIZE) > $$(@D)/synth.log 2>&1
 	mv $$(@D)/synth.v $$@
 
 # layout stages, each from the database of the one before
 $(1)_LAYOUT_ENV = FLOW_LEVEL=$($(1)_MODULE) FLOW_LEVEL_DIR=$($(1)_DIR) FLOW_SCRIPTS=flow FLOW_SDC=$(call level_sdc,$(1)) \
-  FLOW_MACROS="$($(1)_MACROS)" $(if $($(1)_BLOCK),FLOW_BLOCK_LEF=$(LANE_VIEWS)/walker_lane.lef \
-  FLOW_BLOCK_LIB_SLOW=$(LANE_VIEWS)/walker_lane_ss.lib FLOW_BLOCK_LIB_FAST=$(LANE_VIEWS)/walker_lane_ff.lib)
+  FLOW_MACROS="$($(1)_MACROS)" $(if $($(1)_BLOCK),FLOW_BLOCK_LEF=$(call block_views,$(1))/walker_lane.lef \
+  FLOW_BLOCK_LIB_SLOW=$(call block_views,$(1))/walker_lane_ss.lib FLOW_BLOCK_LIB_FAST=$(call block_views,$(1))/walker_lane_ff.lib)
 $(BUILD)/$(1)/place/1_floorplan.input = $(BUILD)/$(1)/synth/$($(1)_MODULE).v
 $(BUILD)/$(1)/place/2_macros.input = $(BUILD)/$(1)/place/1_floorplan.odb
 $(BUILD)/$(1)/place/3_pins.input = $(BUILD)/$(1)/place/2_macros.odb
@@ -81,11 +94,11 @@ $(BUILD)/$(1)/place/6_scan.input = $(BUILD)/$(1)/place/5_pdn.odb
 $(BUILD)/$(1)/place/7_place.input = $(BUILD)/$(1)/place/6_scan.odb
 $(BUILD)/$(1)/place/8_repair.input = $(BUILD)/$(1)/place/7_place.odb
 endef
-LEVELS = walker_lane walker_lane_final walker_lane_1g fiber_walker
+LEVELS = walker_lane walker_lane_final walker_lane_1g fiber_walker fiber_walker_1g
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 stage_inputs = $($(1).input) flow/load.tcl $(LAYOUT_HOOKS) flow/$($(2)_DIR)/settings.tcl $(call level_sdc,$(2)) \
-  $(call stage_script,$(2),$(call stage_name,$(notdir $(1)))) $(if $($(2)_BLOCK),$(fiber_walker_BLOCK_FILES)) \
+  $(call stage_script,$(2),$(call stage_name,$(notdir $(1)))) $(if $($(2)_BLOCK),$(call block_files,$(2))) \
   $(wildcard flow/$($(2)_DIR)/pin_placement.tcl)
 
 define stage_rules
@@ -152,9 +165,11 @@ pictures: runs/walker_lane_placed.png runs/fiber_walker_placed.png
 # sign-off groups that CI runs on every landing, each with its own output folder
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CI = build/signoff/ci
-.PHONY: ci-signoff-lane ci-signoff-lane-final ci-signoff-top ci-early-lane ci-early-top
+.PHONY: ci-signoff-lane ci-signoff-lane-final ci-signoff-lane-1g ci-signoff-top ci-early-lane ci-early-top
 ci-signoff-lane-final: final-sources
 	signoff run signoff/walker_lane_final.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane_final
+ci-signoff-lane-1g: grade-1g-sources
+	signoff run signoff/walker_lane_1g.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane_1g
 ci-signoff-lane:
 	signoff run signoff/walker_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/walker_lane
 ci-signoff-top:
@@ -190,7 +205,7 @@ $(REVISION_1G)/applied: $(UNION_PATCHES) $(GRADE_1G_PATCHES) $(shell find rtl tb
 	for patch in $(UNION_PATCHES) $(GRADE_1G_PATCHES) ; do \
 	  patch -p1 --no-backup-if-mismatch -d $(REVISION_1G) < $$patch || exit 1 ; done
 	touch $@
-$(walker_lane_1g_SOURCES): $(REVISION_1G)/applied ;
+$(sort $(walker_lane_1g_SOURCES) $(fiber_walker_1g_SOURCES)): $(REVISION_1G)/applied ;
 grade-1g-sources: $(REVISION_1G)/applied
 .PHONY: grade-1g-sources
 
@@ -216,9 +231,37 @@ FINAL_REVISION_FIGURES = HANDOFF=$(BUILD)/handoff_final HANDOFF_LANE=$(BUILD)/wa
   HANDOFF_TOP=$(BUILD)/fiber_walker_final/final HANDOFF_LANE_UTILIZATION=54
 FINAL_REVISION_SCAN = SCAN_SIM=$(BUILD)/scan_sim_final SCAN_SIM_LANE=$(BUILD)/walker_lane_final/final/walker_lane.v \
   SCAN_SIM_TOP=$(BUILD)/fiber_walker_final/final/fiber_walker.v
-.PHONY: signoff signoff-base signoff-final-revision
-signoff: signoff-base signoff-final-revision
+GRADE_1G_FIGURES = HANDOFF=$(BUILD)/handoff_1g HANDOFF_LANE=$(BUILD)/walker_lane_1g/final \
+  HANDOFF_TOP=$(BUILD)/fiber_walker_1g/final HANDOFF_LANE_UTILIZATION=54 \
+  HANDOFF_LANE_SDC=constraints/walker_lane_1g.func.sdc HANDOFF_TOP_SDC=constraints/fiber_walker_1g.func.sdc
+GRADE_1G_SCAN = SCAN_SIM=$(BUILD)/scan_sim_1g SCAN_SIM_LANE=$(BUILD)/walker_lane_1g/final/walker_lane.v \
+  SCAN_SIM_TOP=$(BUILD)/fiber_walker_1g/final/fiber_walker.v
+.PHONY: signoff signoff-base signoff-final-revision signoff-layouts signoff-released signoff-grade-1g
+# make signoff first builds every layout, one configuration at a time, and then runs two streams side by side:
+# the released configurations' sign-offs, and the grade's sign-offs followed by the project's own checks of all
+# three. The grade's frozen checks read the base lane's and base top's final DEFs, which the first phase built.
+signoff:
+	$(MAKE) signoff-layouts
+	$(MAKE) -j 2 signoff-released signoff-grade-1g
 	$(MAKE) handoff-check
+signoff-layouts:
+	$(MAKE) lane-final top-final
+	$(MAKE) lane-final-revision top-final-revision
+	$(MAKE) top-1g
+signoff-released:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) signoff-lane-final-revision
+	$(MAKE) signoff-top-final-revision
+signoff-grade-1g:
+	$(MAKE) signoff-lane-1g
+	$(MAKE) signoff-top-1g
+	$(MAKE) handoff-figures $(GRADE_1G_FIGURES)
+	$(MAKE) scan-shift xcheck $(GRADE_1G_SCAN)
+	$(MAKE) handoff-figures handoff-selftest
+	$(MAKE) scan-shift xcheck scan-selftest xcheck-selftest
+	$(MAKE) handoff-figures $(FINAL_REVISION_FIGURES)
+	$(MAKE) scan-shift xcheck $(FINAL_REVISION_SCAN)
 signoff-base:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top

@@ -24,7 +24,7 @@ define lane_backend
 # final DEF, netlist and reports from the routed database after its ECO stage
 $(BUILD)/$(1)/final/walker_lane.input = $(BUILD)/$(1)/route/2_eco.odb
 $(BUILD)/$(1)/final/walker_lane.hash: $(BUILD)/$(1)/route/2_eco.odb flow/load.tcl flow/lane/settings.tcl \
-  constraints/walker_lane.func.sdc flow/finish.tcl FORCE
+  $(call level_sdc,$(1)) flow/finish.tcl FORCE
 	$$(call update_hash,$$($(1)_LAYOUT_ENV))
 $(BUILD)/$(1)/final/walker_lane.def: $(BUILD)/$(1)/final/walker_lane.hash
 	$$($(1)_LAYOUT_ENV) FLOW_IN=$(BUILD)/$(1)/route/2_eco.odb FLOW_OUT=$$@ \
@@ -37,7 +37,7 @@ $(BUILD)/$(1)/final/walker_lane.gds: $(BUILD)/$(1)/final/walker_lane.def scripts
 	mv $(BUILD)/$(1)/final/partial.gds $$@
 
 # views of the routed lane for the top, one corner a session, from constraints without the port drivers
-$(BUILD)/$(1)/final/views.sdc: constraints/walker_lane.func.sdc
+$(BUILD)/$(1)/final/views.sdc: $(call level_sdc,$(1))
 	@mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@
 $(BUILD)/$(1)/final/walker_lane_%.hash: $(BUILD)/$(1)/route/2_eco.odb $(BUILD)/$(1)/final/views.sdc flow/final_views.tcl \
@@ -61,14 +61,16 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	  $$(LAYOUT) -log $(BUILD)/$(1)/$(2).log $(call stage_script,$(1),$(call stage_name,$(notdir $(2)))) > /dev/null
 endef
 
-LANE_CONFIGURATIONS = walker_lane walker_lane_final
+LANE_CONFIGURATIONS = walker_lane walker_lane_final walker_lane_1g
 $(foreach configuration,$(LANE_CONFIGURATIONS),$(eval $(call lane_stage_inputs,$(configuration))))
 $(foreach configuration,$(LANE_CONFIGURATIONS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(configuration),$(stage)))))
 $(foreach configuration,$(LANE_CONFIGURATIONS),$(eval $(call lane_backend,$(configuration))))
 LANE_HANDOFF = $(walker_lane_HANDOFF)
 LANE_FINAL_HANDOFF = $(walker_lane_final_HANDOFF)
+LANE_1G_HANDOFF = $(walker_lane_1g_HANDOFF)
 lane-final: $(LANE_HANDOFF)
 lane-final-revision: $(LANE_FINAL_HANDOFF)
+lane-1g: $(LANE_1G_HANDOFF)
 
 # picture of the routed lane, for runs/
 runs/walker_lane_routed.png: $(BUILD)/walker_lane/final/walker_lane.def flow/picture.tcl
@@ -81,4 +83,6 @@ signoff-lane: $(LANE_HANDOFF)
 	$(SIGNOFF_RUN) signoff/walker_lane.toml
 signoff-lane-final-revision: $(LANE_FINAL_HANDOFF)
 	$(SIGNOFF_RUN) signoff/walker_lane_final.toml
-.PHONY: lane-final lane-final-revision signoff-lane signoff-lane-final-revision
+signoff-lane-1g: $(LANE_1G_HANDOFF)
+	$(SIGNOFF_RUN) signoff/walker_lane_1g.toml
+.PHONY: lane-final lane-final-revision lane-1g signoff-lane signoff-lane-final-revision signoff-lane-1g

@@ -103,3 +103,52 @@ top-final-revision: $(TOP_FINAL_REVISION_HANDOFF)
 signoff-top-final-revision: $(TOP_FINAL_REVISION_HANDOFF)
 	$(SIGNOFF_RUN) signoff/fiber_walker_final.toml
 .PHONY: top-final-revision signoff-top-final-revision
+
+# The 1 GHz grade's top is its own database from synthesis on, in the base top's floorplan, outline and pins, on
+# the routed views of walker_lane_1g, so its back end starts from its own placed database.
+TOP_1G = $(BUILD)/fiber_walker_1g
+TOP_1G_FINAL = $(TOP_1G)/final
+LANE_1G = $(BUILD)/walker_lane_1g/final
+# Its clock tree stage is the common one with clk_cfg balanced against clk_core (flow/top/balance.tcl), and a
+# threshold swap on paths short of setup follows its ECO stage (flow/top/swap.tcl).
+TOP_1G_BACKEND_STAGES = cts/1_stitch cts/2_balance route/1_route route/2_eco route/3_swap
+TOP_1G_ROUTED = $(TOP_1G)/route/3_swap.odb
+$(TOP_1G)/cts/1_stitch.input = $(TOP_1G)/place/8_repair.odb
+$(TOP_1G)/cts/2_balance.input = $(TOP_1G)/cts/1_stitch.odb
+$(TOP_1G)/route/1_route.input = $(TOP_1G)/cts/2_balance.odb
+$(TOP_1G)/route/2_eco.input = $(TOP_1G)/route/1_route.odb
+$(TOP_1G)/route/3_swap.input = $(TOP_1G)/route/2_eco.odb
+TOP_1G_ENV = $(fiber_walker_1g_LAYOUT_ENV) FLOW_BLOCK_LIB_TYPICAL=$(LANE_1G)/walker_lane_tt.lib
+
+define top_1g_stage
+$(TOP_1G)/$(1).hash: $(call stage_inputs,$(TOP_1G)/$(1),fiber_walker_1g) flow/top/noc_routing.tcl flow/cts.tcl \
+  flow/clock_balance.tcl FORCE
+	$$(call update_hash,$$(TOP_1G_ENV))
+$(TOP_1G)/$(1).odb: $(TOP_1G)/$(1).hash
+	$$(TOP_1G_ENV) FLOW_IN=$$($(TOP_1G)/$(1).input) FLOW_OUT=$$@ \
+	  $$(LAYOUT) -log $(TOP_1G)/$(1).log $(call stage_script,fiber_walker_1g,$(call stage_name,$(notdir $(1)))) > /dev/null
+endef
+$(foreach stage,$(TOP_1G_BACKEND_STAGES),$(eval $(call top_1g_stage,$(stage))))
+
+$(TOP_1G_FINAL)/fiber_walker.hash: $(TOP_1G_ROUTED) flow/load.tcl flow/top/settings.tcl \
+  $(call level_sdc,fiber_walker_1g) flow/top/finish.tcl $(call block_files,fiber_walker_1g) FORCE
+	$(call update_hash,$(TOP_1G_ENV))
+$(TOP_1G_FINAL)/fiber_walker.def: $(TOP_1G_FINAL)/fiber_walker.hash
+	$(TOP_1G_ENV) FLOW_IN=$(TOP_1G_ROUTED) FLOW_OUT=$@ \
+	  $(LAYOUT) -log $(TOP_1G_FINAL)/finish.log flow/top/finish.tcl > /dev/null
+$(TOP_1G_FINAL)/fiber_walker.v: $(TOP_1G_FINAL)/fiber_walker.def ;
+
+TOP_1G_LEFS = $(filter-out $(TOP_LANE_VIEWS)/walker_lane.lef,$(TOP_LEFS)) $(LANE_1G)/walker_lane.lef
+$(TOP_1G_FINAL)/fiber_walker.gds: $(TOP_1G_FINAL)/fiber_walker.def $(LANE_1G)/walker_lane.gds $(LANE_1G)/walker_lane.lef \
+  scripts/merge_gds.py
+	$(MERGE_GDS) --tech $(TOP_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_1G_LEFS)) \
+	  $(addprefix --gds ,$(TOP_CELL_GDS) $(LANE_1G)/walker_lane.gds) \
+	  --allow-empty 'fakeram.*' --top fiber_walker $< $(TOP_1G_FINAL)/partial.gds > $(TOP_1G_FINAL)/gds.log 2>&1
+	mv $(TOP_1G_FINAL)/partial.gds $@
+
+TOP_1G_HANDOFF = $(TOP_1G_FINAL)/fiber_walker.def $(TOP_1G_FINAL)/fiber_walker.v $(TOP_1G_FINAL)/fiber_walker.gds \
+  $(LANE_1G_HANDOFF)
+top-1g: $(TOP_1G_HANDOFF)
+signoff-top-1g: $(TOP_1G_HANDOFF)
+	$(SIGNOFF_RUN) signoff/fiber_walker_1g.toml
+.PHONY: top-1g signoff-top-1g

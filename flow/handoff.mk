@@ -3,8 +3,11 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_LANE ?= $(BUILD)/walker_lane/final
 HANDOFF_TOP ?= $(BUILD)/fiber_walker/final
-# utilization as the plan defines it: 50% for the base lane, 54% for the final revision's
+# utilization as the plan defines it: 50% for the base lane, 54% for the final revision's and the 1 GHz grade's
 HANDOFF_LANE_UTILIZATION ?= 50
+# functional constraints of each level: the released ones, or the 1 GHz grade's
+HANDOFF_LANE_SDC ?= constraints/walker_lane.func.sdc
+HANDOFF_TOP_SDC ?= constraints/fiber_walker.func.sdc
 HANDOFF_KIT = $(FLOW_HOME)/platforms/asap7
 HANDOFF_FIGURES = python3 scripts/handoff_figures.py
 
@@ -32,17 +35,17 @@ HANDOFF_SESSION_INPUTS = scripts/flat_timing.tcl $(HANDOFF)/clocks.tcl $(HANDOFF
   $(HANDOFF_LANE)/walker_lane.spef
 HANDOFF_ENV = FLAT_THREADS=$(HANDOFF_THREADS) FLAT_REQUEST=$(HANDOFF)/clocks.tcl \
   FLAT_LANE_NETLIST=$(HANDOFF_LANE)/walker_lane.v FLAT_LANE_SPEF=$(HANDOFF_LANE)/walker_lane.spef
-$(HANDOFF)/walker_lane_%.done: $(HANDOFF_SESSION_INPUTS) constraints/walker_lane.func.sdc
+$(HANDOFF)/walker_lane_%.done: $(HANDOFF_SESSION_INPUTS) $(HANDOFF_LANE_SDC)
 	@rm -f $@
 	$(HANDOFF_ENV) FLAT_LEVEL=walker_lane FLAT_CORNER=$* FLAT_OUT=$(basename $@) \
-	  FLAT_SDC=constraints/walker_lane.func.sdc sta -no_init -exit scripts/flat_timing.tcl > $(basename $@).log 2>&1
+	  FLAT_SDC=$(HANDOFF_LANE_SDC) sta -no_init -exit scripts/flat_timing.tcl > $(basename $@).log 2>&1
 	touch $@
 $(HANDOFF)/fiber_walker_%.done: $(HANDOFF_SESSION_INPUTS) $(HANDOFF_TOP)/fiber_walker.v $(HANDOFF_TOP)/fiber_walker.spef \
-  constraints/fiber_walker.func.sdc
+  $(HANDOFF_TOP_SDC)
 	@rm -f $@
 	$(HANDOFF_ENV) FLAT_LEVEL=fiber_walker FLAT_CORNER=$* FLAT_OUT=$(basename $@) \
 	  FLAT_TOP_NETLIST=$(HANDOFF_TOP)/fiber_walker.v FLAT_TOP_SPEF=$(HANDOFF_TOP)/fiber_walker.spef \
-	  FLAT_SDC=constraints/fiber_walker.func.sdc sta -no_init -exit scripts/flat_timing.tcl > $(basename $@).log 2>&1
+	  FLAT_SDC=$(HANDOFF_TOP_SDC) sta -no_init -exit scripts/flat_timing.tcl > $(basename $@).log 2>&1
 	touch $@
 
 # flat slacks, setup at SS and hold at SS and FF, the whole design and the paths through a lane pin
@@ -72,7 +75,7 @@ handoff-selftest: $(HANDOFF)/walker_lane_slow.done $(HANDOFF)/fiber_walker_slow.
 	! $(HANDOFF_FIGURES) timing fiber_walker $(HANDOFF)/fiber_walker_slow --lanes 4 --min-slack 1000
 	head -c 20000000 $(HANDOFF_LANE)/walker_lane.spef > $(HANDOFF)/cut_short.spef
 	! ( $(HANDOFF_ENV) FLAT_LANE_SPEF=$(HANDOFF)/cut_short.spef FLAT_LEVEL=walker_lane FLAT_CORNER=slow \
-	  FLAT_OUT=$(HANDOFF)/cut_short FLAT_SDC=constraints/walker_lane.func.sdc \
+	  FLAT_OUT=$(HANDOFF)/cut_short FLAT_SDC=$(HANDOFF_LANE_SDC) \
 	  sta -no_init -exit scripts/flat_timing.tcl > $(HANDOFF)/cut_short.log 2>&1 && \
 	  $(HANDOFF_FIGURES) timing walker_lane $(HANDOFF)/cut_short )
 

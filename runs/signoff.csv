@@ -44,6 +44,19 @@ walker_lane,setup_slack_ns,0.03697
 walker_lane,synth_cells,23998
 walker_lane,timed_endpoints,19782
 walker_lane,wire_length_um,211612
+walker_lane_1g,bench_lane_steps_per_cycle,1
+walker_lane_1g,cell_area_um2,4361.94
+walker_lane_1g,core_area_um2,11675.7
+walker_lane_1g,die_area_um2,11911.3
+walker_lane_1g,excepted_endpoints,0
+walker_lane_1g,exceptions,2
+walker_lane_1g,hold_slack_ns,0.011804
+walker_lane_1g,period_ns,1
+walker_lane_1g,power_mw,29.6461
+walker_lane_1g,setup_slack_ns,0.057718
+walker_lane_1g,synth_cells,24433
+walker_lane_1g,timed_endpoints,20054
+walker_lane_1g,wire_length_um,212472
 walker_lane_final,bench_lane_steps_per_cycle,1
 walker_lane_final,cell_area_um2,4302.65
 walker_lane_final,core_area_um2,11675.7

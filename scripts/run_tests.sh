@@ -1,7 +1,7 @@
 #!/bin/bash
 # the project's test command: every check that CI runs, with one closing line
 set -u
-steps="ci-signoff-lane ci-signoff-lane-final ci-signoff-top ci-place ci-early-lane ci-early-top"
+steps="ci-signoff-lane ci-signoff-lane-final ci-signoff-lane-1g ci-signoff-top ci-place ci-early-lane ci-early-top"
 passed=0
 failed=0
 for step in $steps; do
