@@ -240,6 +240,10 @@ GRADE_1G_SCAN = SCAN_SIM=$(BUILD)/scan_sim_1g SCAN_SIM_LANE=$(BUILD)/walker_lane
 # make signoff first builds every layout, one configuration at a time, and then runs two streams side by side:
 # the released configurations' sign-offs, and the grade's sign-offs followed by the project's own checks of all
 # three. The grade's frozen checks read the base lane's and base top's final DEFs, which the first phase built.
+# The second stream takes the released layouts as the first phase left them (make -o), so that it never walks
+# the stage rules that the first stream walks at the same time.
+RELEASED_AS_BUILT = $(foreach file,walker_lane/final/walker_lane.def fiber_walker/final/fiber_walker.def \
+  walker_lane_final/final/walker_lane.def fiber_walker_final/final/fiber_walker.def,-o $(BUILD)/$(file))
 signoff:
 	$(MAKE) signoff-layouts
 	$(MAKE) -j 2 signoff-released signoff-grade-1g
@@ -258,9 +262,9 @@ signoff-grade-1g:
 	$(MAKE) signoff-top-1g
 	$(MAKE) handoff-figures $(GRADE_1G_FIGURES)
 	$(MAKE) scan-shift xcheck $(GRADE_1G_SCAN)
-	$(MAKE) handoff-figures handoff-selftest
+	$(MAKE) handoff-figures handoff-selftest $(RELEASED_AS_BUILT)
 	$(MAKE) scan-shift xcheck scan-selftest xcheck-selftest
-	$(MAKE) handoff-figures $(FINAL_REVISION_FIGURES)
+	$(MAKE) handoff-figures $(FINAL_REVISION_FIGURES) $(RELEASED_AS_BUILT)
 	$(MAKE) scan-shift xcheck $(FINAL_REVISION_SCAN)
 signoff-base:
 	$(MAKE) signoff-lane
