@@ -120,12 +120,15 @@ $(TOP_1G)/route/2_eco.input = $(TOP_1G)/route/1_route.odb
 $(TOP_1G)/route/3_swap.input = $(TOP_1G)/route/2_eco.odb
 TOP_1G_ENV = $(fiber_walker_1g_LAYOUT_ENV) FLOW_BLOCK_LIB_TYPICAL=$(LANE_1G)/walker_lane_tt.lib
 
+# Its ECO stage also repairs slews on the extracted wires, as the final top's does: the first sign-off of the
+# grade's top found one port driver's slew over the limit.
+top_1g_stage_env = $(TOP_1G_ENV) $(if $(filter route/2_eco,$(1)),FLOW_ECO_SLEWS=1)
 define top_1g_stage
 $(TOP_1G)/$(1).hash: $(call stage_inputs,$(TOP_1G)/$(1),fiber_walker_1g) flow/top/noc_routing.tcl flow/cts.tcl \
   flow/clock_balance.tcl FORCE
-	$$(call update_hash,$$(TOP_1G_ENV))
+	$$(call update_hash,$(call top_1g_stage_env,$(1)))
 $(TOP_1G)/$(1).odb: $(TOP_1G)/$(1).hash
-	$$(TOP_1G_ENV) FLOW_IN=$$($(TOP_1G)/$(1).input) FLOW_OUT=$$@ \
+	$(call top_1g_stage_env,$(1)) FLOW_IN=$$($(TOP_1G)/$(1).input) FLOW_OUT=$$@ \
 	  $$(LAYOUT) -log $(TOP_1G)/$(1).log $(call stage_script,fiber_walker_1g,$(call stage_name,$(notdir $(1)))) > /dev/null
 endef
 $(foreach stage,$(TOP_1G_BACKEND_STAGES),$(eval $(call top_1g_stage,$(stage))))
