@@ -20,7 +20,8 @@ endef
 
 # $(call level_views,CONFIGURATION,MODULE,FINAL DATABASE,LAYOUT ENVIRONMENT)
 define level_views
-$(foreach mode,$(VIEW_MODES),$(call level_view_sdc,$(1),$(2),$(3),$(4),$(mode)))
+$(call level_view_sdc,$(1),$(2),$(3),$(4),func)
+$(call level_view_sdc,$(1),$(2),$(3),$(4),shift)
 $(1)_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(2).$(mode).sdc) \
   $(addprefix $(VIEWS)/$(1)/$(2),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 endef
