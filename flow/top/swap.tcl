@@ -1,8 +1,9 @@
-# Threshold swap on the routed database: on each path that ends short of the setup margin on extracted wires,
-# RVT cells outside the clock tree become their LVT twins, one at a time from the path's start, as long as the
-# hold slack of every path through the cell stays above the hold floor at the fast corner. A twin has the same
-# footprint and pins, so the wiring stays as it is. The stage follows the ECO stage of the 1 GHz grade's top,
-# whose input ports carry the hold buffers that the port budgets' zero minimum delay asks for.
+# Last stage of the 1 GHz grade's top on its routed database, after its ECO stage: constant outputs, then a
+# threshold swap. On each path that ends short of the setup margin on extracted wires, RVT cells outside the
+# clock tree become their LVT twins, one at a time from the path's start, as long as the hold slack of every
+# path through the cell stays above the hold floor at the fast corner. A twin has the same footprint and pins,
+# so the wiring stays as it is. The grade's input ports carry the hold buffers that the port budgets' zero
+# minimum delay asks for, and their paths are the ones that end short.
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/top/settings.tcl
@@ -14,6 +15,106 @@ set block [ord::get_db_block]
 # margins in ps
 set setup_margin 5.0
 set hold_floor 10.0
+
+# Constant outputs first. A buffer that drives an output port from a tie cell carries no transition in the
+# timer, so no repair sees the slew of its wire, and placement may leave it across the die from its pin: the
+# first sign-off of the grade's top found one such wire of 210 um at 337.6 ps against 320 ps. Each such port
+# farther than tie_reach um from its buffer gets a tie cell of its own beside its pin, the buffer goes, and the
+# nets that changed are routed again; a tie cell left without loads goes too.
+set tie_reach 20.0
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set changed_nets {}
+set sources {}
+set tied 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set buffer ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set buffer [$term getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  set source [[$buffer findITerm A] getNet]
+  set tie ""
+  foreach term [$source getITerms] {
+    if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+      set tie [$term getInst]
+    }
+  }
+  if {$tie eq ""} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y) < $tie_reach * $dbu} continue
+  set port_tie [odb::dbInst_create $block [$tie getMaster] port_tie_$tied]
+  foreach term [$buffer getITerms] {
+    $term disconnect
+  }
+  odb::dbInst_destroy $buffer
+  foreach term [$port_tie getITerms] {
+    if {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$tie getMaster] getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$tie getMaster] getHeight])}]
+  $port_tie setLocation $x $y
+  $port_tie setPlacementStatus PLACED
+  lappend changed_nets $net
+  if {$source ni $sources} {
+    lappend sources $source
+  }
+  incr tied
+}
+foreach source $sources {
+  set loads 0
+  foreach term [$source getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach term [$source getITerms] {
+      set inst [$term getInst]
+      $term disconnect
+      odb::dbInst_destroy $inst
+    }
+    if {[$source getWire] ne "NULL"} {
+      odb::dbWire_destroy [$source getWire]
+    }
+    odb::dbNet_destroy $source
+  } else {
+    lappend changed_nets $source
+  }
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+check_placement -verbose
+global_connect
+puts "constant outputs given a tie cell of their own: $tied"
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports.spef
