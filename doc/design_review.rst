@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, in independent passes that had no part in writing it and that worked concrete cases through it. Every fault that was shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan, with nothing run. L1 was found in the top's sign-off run. U1 to U6 come from an independent review of union mode before its RTL was written, which worked cases through the specification, the plan and the reference model, and from the union test cases written after it. Where a covering test is not yet in place, the row says so.
+The plan was reviewed against the requirements before design work began, in independent passes that had no part in writing it and that worked concrete cases through it. Every fault that was shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan, with nothing run. L1 was found in the top's sign-off run. U1 to U6 come from an independent review of union mode before its RTL was written, which worked cases through the specification, the plan and the reference model, and from the union test cases written after it. G1 to G5 come from an independent review of the plan of the 1 GHz grade and its two limits files, against the requirements and the figures of release 1.0. Where a covering test is not yet in place, the row says so.
 
 Findings
 --------
@@ -130,3 +130,28 @@ Findings
      - medium
      - The specification states the bound per lane and per cycle, not only on average, and the sustained union workload keeps the union walks' leaf fibers to eight entries, so that the lane's queue drains while it descends.
      - Top run ``+test=cases +case=union_workload`` (final revision), two union tasks of eight, at 1.0 step per counted cycle on every lane.
+   * - G1
+     - At the base top, ``clk_cfg`` reaches its registers at about 152 ps and ``clk_core`` at about 377 ps, so the path from the register interface into the core registers has about 198 ps of setup credit and pays for the same skew with hold buffers. At 1.000 ns that path reads about -149 ps flat, and balancing the two trees was thought to gain only about 21 ps.
+     - high
+     - The plan counts no skew as margin: the path's own logic must fit, and a multicycle relation between the two clocks would need a written reason and an assertion in the RTL. Timed at 1.000 ns, the release top's path was -171 ps, of which about 800 ps at SS were some 20 hold buffers padding the skew; its own logic is about 330 ps. The grade's top balances ``clk_cfg`` with ``clk_core`` right after the tree (``flow/top/balance.tcl``: in run GT4, 7 buffers at the root took the mean arrival of its registers from 205.5 to 373.4 ps against 364.4 ps), which removes the cause of those hold buffers (1,284 on these paths in release 1.0, 52 in the grade's routed top), and the path's budget counts no credit. No multicycle path is used.
+     - The sign-off of ``fiber_walker_1g`` (its slack check at SS) and the flat timing at SS of the grade's layouts (``make handoff-figures`` with the grade's settings): +12.3 ps flat at SS in run GT4.
+   * - G2
+     - The base lane's +37.0 ps path runs from a segment buffer's read data into the galloping unit's probe registers, about 240 ps of it the SRAM's access time with its derate, so at 1.000 ns it reads about -139 ps, and the plan gave threshold, size and RTL work to the loop alone.
+     - high
+     - The speed grade document gives both lane paths their own budgets and allows the probe a further cycle within its 5-cycle verdict. Synthesized and placed at 1.000 ns with repair at SS, scan flops, clock gates, derates and uncertainty in, the final revision's lane met every budget with no RTL change (worst +19.4 ps, on the sequencer's writes into the position stack), so the probe keeps its pipeline.
+     - The placement of ``walker_lane_1g`` (run record "The 1 GHz grade") and its sign-off, SIGNOFF PASS with +57.7 ps of setup at SS.
+   * - G3
+     - The worst path through a lane pin of the final top has +84.3 ps at 850 MHz, so it fails by about 92 ps at 1.000 ns, and deriving the lane budgets again moves time without creating it.
+     - medium
+     - Every path under 176 ps of slack at 850 MHz has its source of margin in the speed grade document, and the floorplan document splits each port's 176 ps between lane and top in the lane port budgets at 1 GHz, from a flat reading of release 1.0 at the grade's periods (worst: ``tuple_valid`` into the merge's entry clock gate, -92 ps). The lane signs off against those budgets.
+     - Flat timing with the crossing figures at SS and FF on the grade's layouts (``make handoff-figures`` with the grade's settings): in run GT4, +148.9 ps of setup and +87.7 ps of hold at SS and +36.8 ps of hold at FF on the worst paths through a lane pin; before routing, every group of lane pins read positive on the placed top with the lane's views (run record "The 1 GHz grade"). The split itself was read only through each group's worst path.
+   * - G4
+     - The release's mutation run of the final top kept ``intersect_core`` line 67 (``active`` stuck at 1), caught only by walks added after the release, and preparing compares from registered state would carry the same risk of a stale head of an absent operand.
+     - medium
+     - The lock holds the benches and cases as of the release record, with those walks; tests may be added as new cases, and none is changed or removed. The grade changes no RTL, so no compare is prepared from registered state.
+     - The mutation runs of ``walker_lane_1g`` and ``fiber_walker_1g`` in their sign-offs.
+   * - G5
+     - With A = {1, 2, 3, 10} and B = {10}, A jumps three entries in one step, so a loop that prepares the next compares from registered state meets an entry that was no head; preparing every pair takes about 437 um2 of flops alone, against about 380 um2 left below 54% utilization, and preparing only some pairs costs a counted cycle.
+     - medium
+     - The plan sets the area limit and the rule that no jump of two or more entries costs a counted cycle, and leaves the structure to the design. The loop met its budget at 1.000 ns by threshold and size alone, with its structure unchanged, so every step still takes one counted cycle whatever its jump.
+     - The lane's throughput runs (``bench_lane_steps_per_cycle`` of ``walker_lane_1g``, 1.0) and the utilization script on the grade's lane (50.28%, at most 54%).

@@ -6,7 +6,7 @@ The block ``fiber_walker`` is delivered as a hardened macro with its netlist, co
 Views
 -----
 
-``make handoff`` writes the views of both revisions at both levels into ``build/views``, one folder per configuration: ``walker_lane`` and ``fiber_walker`` for the base revision, ``walker_lane_final`` and ``fiber_walker_final`` for the final revision. The views are built from committed files and are not committed.
+``make handoff`` writes the views of both revisions and of the 1 GHz grade at both levels into ``build/views``, one folder per configuration: ``walker_lane`` and ``fiber_walker`` for the base revision, ``walker_lane_final`` and ``fiber_walker_final`` for the final revision, ``walker_lane_1g`` and ``fiber_walker_1g`` for the grade. The views are built from committed files and are not committed.
 
 ========================  ================================  ===============================================================
 File                      Corner or mode                    Content
@@ -32,6 +32,13 @@ Revisions
 The final revision adds union mode (opcode 1) inside the lane. The block's RTL, floorplan, pins and outline are those of the base revision, and so are the lane's outline and pins. The block's netlist differs only by the buffers and cell sizes of an ECO stage that repairs the slews at the lane pins, because the final lane drives some outputs from a smaller cell. The frozen checks of the final revision's sign-off runs compare pins, pin order and outline at both levels, and the block's logic, with the base revision's routed layouts. Between the revisions every view differs in content except the LEF pins and outlines. The constraints hold the same budgets in both revisions, counted from each layout's own clock tree.
 
 Software cannot tell the revisions apart at the ports, because ``ID`` reads the same value in both. A base block answers a union task as a reserved task: it emits only the end-only slot, counts the task in ``TASKS_RESERVED`` and raises ``IRQ_STATUS.RESERVED_TASK``. Software that sends union tasks must therefore take the revision from the chip's own identification, or check ``TASKS_RESERVED`` after its first union task.
+
+1 GHz grade
+-----------
+
+The grade is the final revision's function, union mode included, with ``clk_core`` at 1.000 ns and ``clk_cfg`` at 2.000 ns, still ``clk_core`` divided by two with its rising edges on rising edges of ``clk_core``. ``clk_noc`` stays at 1.000 ns and scan shift at 100 MHz. Its block keeps the release's outline, pins and pin order, and so do its lanes, so the grade drops into the same chip floorplan; the frozen checks of its sign-off runs compare them with the base revision's routed layouts.
+
+What is the same as the final revision: the RTL of both levels (the grade adds no patch), the ports, formats, registers, resets, latencies and throughput of the interface document, the scan chains and their order, the outside delays at the block's ports in ps (470 ps for ``task_`` and ``tuple_``, 650 ps for ``mem_``, 1,060 ps for ``cfg_``, 550 ps for ``noc_``), uncertainties, derates, corners and the grid. What differs: every layout is placed and routed anew, so every view differs in content; the block's SDC gives the grade's periods; the lane's SDC gives its own port budgets at 1 GHz (the floorplan document, "Lane port budgets at 1 GHz"); the block's ``clk_cfg`` tree is delayed at its root so that it reaches its registers at about the mean arrival of ``clk_core``'s, some 240 ps later than in release 1.0, and the grade's views and SDC carry that arrival; and the power at the grade's period is higher (README's targets table). A chip that uses the grade must time the block's ports against the grade's own views.
 
 Clocks
 ------

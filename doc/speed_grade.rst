@@ -72,10 +72,31 @@ A core-to-core register path at 1.000 ns has 965 ps after the setup uncertainty,
      - The lane's new port budgets split each port's 176 ps between lane and top. On the tuple port the top's share comes from the merge's entry clock gates, whose clock arrives about 130 ps before the lane's registers; the clock tree plan takes the gates' early arrival out of the path's budget, and repair at 1.000 ns sizes the wire across the south band.
      - Per port, in the floorplan document; read flat before routing.
 
+What the runs gave
+------------------
+
+Every group met its budget without a change of the lane's structure (run record "The 1 GHz grade"). The lane, synthesized and placed with repair at 1.000 ns, read +19.4 ps at placement, with the loop at +51.6 ps and the worst path on the sequencer's writes into the position stack; its sign-off read +57.7 ps at SS (run GL), at 12.9% SLVT cells and 50.28% utilization. The register interface into the core needs no hold buffers for skew once ``clk_cfg`` is balanced, and the top's flat setup at SS is +12.3 ps with +148.9 ps through the lane pins (run GT4). The top needed one RTL change, where the enable of the read port's data clock gate could not hold its setup (``eco/grade_1g/README.rst``), a last stage that gives constant outputs tie cells of their own and turns eight RVT hold buffers on ``mem_rdata`` paths to LVT, and its pins from the top's pin file. The ``mem_rdata`` fill registers stand within 54.2 um of their pins (median 12.0 um, Manhattan, in GT4's final DEF).
+
 Clock tree plan of the top
 --------------------------
 
-Release 1.0's top holds about 9,200 hold buffers: 6,385 inserted for 5,166 endpoints in the clock tree stage, 2,722 in the ECO stage and about 120 at routing, a quarter of its 41,271 placed cells. At 1.000 ns a hold buffer on a path that also needs setup spends the margin that the groups above need, so the grade's top removes their causes in its clock tree before it repairs hold: ``clk_cfg`` is balanced with ``clk_core``, the lane clock pins with the top's registers, the cache banks' clock pins with the registers that feed them, and the NoC stages stay on their own tree. The count of hold buffers per group before and after is kept in the run record of the grade's top.
+Release 1.0's top holds about 9,200 hold buffers by the counts of its stages' logs: 6,385 inserted for 5,166 endpoints in the clock tree stage, 2,722 in the ECO stage and about 120 at routing, a quarter of its 41,271 placed cells. At 1.000 ns a hold buffer on a path that also needs setup spends the margin that the groups above need, so each group was read before the grade's clock tree was planned, and a group that follows from skew between related trees has its cause removed in the tree.
+
+The table counts every cell named as a hold buffer in the routed top (12,676 in release 1.0, more than the logs' sum because the placement stage and later repairs add their own), each under the group of the worst minimum-delay path through it, by launch and capture. The reading is a script of the layout tool over the routed databases with their extracted parasitics: release 1.0's base top (run 1.0) and the grade's top of run GT4 (run record "The 1 GHz grade").
+
+====================================================  ===========  =========  ================================================================================================================================================================
+Group, by the worst hold path through the buffer      Release 1.0  1 GHz top  Cause, and what the grade does
+====================================================  ===========  =========  ================================================================================================================================================================
+``clk_cfg`` registers into ``clk_core`` registers     1,284        52         skew of about 240 ps between the two trees: removed by balancing ``clk_cfg`` against ``clk_core`` after the tree
+scan inputs (SI) of neighbouring flops                5,829        5,996      shift paths between flops of different gated branches; they carry no functional setup, so they spend no margin at 1.000 ns
+block inputs into core registers, ``mem_rdata`` most  1,832        1,776      the port budgets' zero minimum outside delay, against registers that the tree clocks after the budgets' reference register at FF; not a skew between trees, kept
+core registers into the cache banks' inputs           1,796        730        the SRAMs ask 50 ps of hold at every input; kept. The count fell in the grade's new tree, where the fill registers left their clock gate; the cause of the fall was not traced
+lane outputs into top registers                       1,172        688        the lanes' fast clock-to-output at FF against the top's leaves; not changed in the grade
+other core paths, cfg and NoC ports                   763          384        within the trees' 25 ps skew bound
+total                                                 12,676       9,626
+====================================================  ===========  =========  ================================================================================================================================================================
+
+The NoC stages keep their own tree and fences. The lanes' clock pins and the cache banks were left as the release's tree places them: neither group follows from skew between trees that the grade could remove without moving the setup of the same paths, and both groups' paths met setup at 1.000 ns. The 52 buffers that stay in the ``clk_cfg`` group were not traced further.
 
 Lane port budgets
 -----------------
