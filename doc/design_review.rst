@@ -148,7 +148,7 @@ Findings
    * - G4
      - The release's mutation run of the final top kept ``intersect_core`` line 67 (``active`` stuck at 1), caught only by walks added after the release, and preparing compares from registered state would carry the same risk of a stale head of an absent operand.
      - medium
-     - The lock holds the benches and cases as of the release record, with those walks; tests may be added as new cases, and none is changed or removed. The grade changes no RTL, so no compare is prepared from registered state.
+     - The lock holds the benches and cases as of the release record, with those walks; tests may be added as new cases, and none is changed or removed. The grade changes no lane RTL, so no compare is prepared from registered state; its one RTL change is in the top's read port.
      - The mutation runs of ``walker_lane_1g`` and ``fiber_walker_1g`` in their sign-offs.
    * - G5
      - With A = {1, 2, 3, 10} and B = {10}, A jumps three entries in one step, so a loop that prepares the next compares from registered state meets an entry that was no head; preparing every pair takes about 437 um2 of flops alone, against about 380 um2 left below 54% utilization, and preparing only some pairs costs a counted cycle.

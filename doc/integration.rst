@@ -38,7 +38,7 @@ Software cannot tell the revisions apart at the ports, because ``ID`` reads the 
 
 The grade is the final revision's function, union mode included, with ``clk_core`` at 1.000 ns and ``clk_cfg`` at 2.000 ns, still ``clk_core`` divided by two with its rising edges on rising edges of ``clk_core``. ``clk_noc`` stays at 1.000 ns and scan shift at 100 MHz. Its block keeps the release's outline, pins and pin order, and so do its lanes, so the grade drops into the same chip floorplan; the frozen checks of its sign-off runs compare them with the base revision's routed layouts.
 
-What is the same as the final revision: the RTL of both levels (the grade adds no patch), the ports, formats, registers, resets, latencies and throughput of the interface document, the scan chains and their order, the outside delays at the block's ports in ps (470 ps for ``task_`` and ``tuple_``, 650 ps for ``mem_``, 1,060 ps for ``cfg_``, 550 ps for ``noc_``), uncertainties, derates, corners and the grid. What differs: every layout is placed and routed anew, so every view differs in content; the block's SDC gives the grade's periods; the lane's SDC gives its own port budgets at 1 GHz (the floorplan document, "Lane port budgets at 1 GHz"); the block's ``clk_cfg`` tree is delayed at its root so that it reaches its registers at about the mean arrival of ``clk_core``'s, some 240 ps later than in release 1.0, and the grade's views and SDC carry that arrival; and the power at the grade's period is higher (README's targets table). A chip that uses the grade must time the block's ports against the grade's own views.
+What is the same as the final revision: the lane's RTL, the top's RTL but for the read port's data registers, which the grade clocks on every cycle instead of through a clock gate enabled by ``mem_rvalid`` (``eco/grade_1g``, no output changes), the ports, formats, registers, resets, latencies and throughput of the interface document, the scan chains and their order, the outside delays at the block's ports in ps (470 ps for ``task_`` and ``tuple_``, 650 ps for ``mem_``, 1,060 ps for ``cfg_``, 550 ps for ``noc_``), uncertainties, derates, corners and the grid. What differs: every layout is placed and routed anew, so every view differs in content; the block's SDC gives the grade's periods; the lane's SDC gives its own port budgets at 1 GHz (the floorplan document, "Lane port budgets at 1 GHz"); the block's ``clk_cfg`` tree is delayed at its root so that it reaches its registers at about the mean arrival of ``clk_core``'s, some 240 ps later than in release 1.0, and the grade's views and SDC carry that arrival; and the power at the grade's period is higher (README's targets table). A chip that uses the grade must time the block's ports against the grade's own views.
 
 Clocks
 ------

@@ -5,7 +5,7 @@ The walker ``fiber_walker`` takes task descriptors on its task stream, reads ope
 
 All ports on ``clk_core`` are sampled on the rising edge. Signals not listed as ``clk_cfg`` or ``clk_noc`` belong to ``clk_core``.
 
-The 1 GHz grade (``fiber_walker_1g``, the speed grade document) has the final revision's RTL unchanged, so every ordering, handshake, bound and latency below holds for it as written, counted in cycles of its own clocks: ``clk_core`` at 1.000 ns, ``clk_cfg`` at 2.000 ns and ``clk_noc`` at 1.000 ns.
+The 1 GHz grade (``fiber_walker_1g``, the speed grade document) has the final revision's RTL with one change inside the top that no port sees (the read port's data registers take every cycle's data on the free clock), so every ordering, handshake, bound and latency below holds for it as written, counted in cycles of its own clocks: ``clk_core`` at 1.000 ns, ``clk_cfg`` at 2.000 ns and ``clk_noc`` at 1.000 ns.
 
 Operand trees in memory
 -----------------------
