@@ -15,6 +15,22 @@ fiber_walker,setup_slack_ns,0.018794
 fiber_walker,synth_cells,20037
 fiber_walker,timed_endpoints,38702
 fiber_walker,wire_length_um,801558
+fiber_walker_1g,bench_cycles,13392
+fiber_walker_1g,bench_lane_steps_per_cycle,1
+fiber_walker_1g,bench_steps_per_cycle,4
+fiber_walker_1g,cell_area_um2,5977.68
+fiber_walker_1g,core_area_um2,92775.5
+fiber_walker_1g,die_area_um2,93481.1
+fiber_walker_1g,excepted_endpoints,8
+fiber_walker_1g,exceptions,12
+fiber_walker_1g,hold_slack_ns,0.014646
+fiber_walker_1g,max_delays_ns,1
+fiber_walker_1g,period_ns,1
+fiber_walker_1g,power_mw,180.455
+fiber_walker_1g,setup_slack_ns,0.009615
+fiber_walker_1g,synth_cells,20127
+fiber_walker_1g,timed_endpoints,38700
+fiber_walker_1g,wire_length_um,803054
 fiber_walker_final,bench_cycles,13392
 fiber_walker_final,bench_lane_steps_per_cycle,1
 fiber_walker_final,bench_steps_per_cycle,4
