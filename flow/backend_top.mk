@@ -3,9 +3,12 @@ TOP = $(BUILD)/fiber_walker
 TOP_FINAL = $(TOP)/final
 TOP_KIT = $(FLOW_HOME)/platforms/asap7
 
-# The top's back end takes the routed lane's views once they exist, and the placed lane's until then.
+# The top's back end always takes the routed lane's views, and lists them among its stages' inputs, so that one
+# make builds the routed lane first. A choice by what exists when make reads this file would record the placed
+# lane's views in the stages' hashes of a first build while the recipes read the routed ones, and a later make
+# would then redo the top's back end, and rewrite its final files while another configuration's sign-off reads them.
 ROUTED_LANE_VIEWS = $(BUILD)/walker_lane/final
-TOP_LANE_VIEWS = $(if $(wildcard $(ROUTED_LANE_VIEWS)/walker_lane.lef),$(ROUTED_LANE_VIEWS),$(LANE_VIEWS))
+TOP_LANE_VIEWS = $(ROUTED_LANE_VIEWS)
 TOP_LANE_FILES = $(TOP_LANE_VIEWS)/walker_lane.lef $(foreach corner,ss tt ff,$(TOP_LANE_VIEWS)/walker_lane_$(corner).lib)
 TOP_BACKEND_ENV = FLOW_LEVEL=fiber_walker FLOW_LEVEL_DIR=top FLOW_SCRIPTS=flow FLOW_SDC=constraints/fiber_walker.func.sdc \
   FLOW_MACROS="$(fiber_walker_MACROS)" FLOW_BLOCK_LEF=$(TOP_LANE_VIEWS)/walker_lane.lef \
