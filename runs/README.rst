@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at one level, with the RTL of its time. Runs F and FT are of the final revision, and C, T and T2 of the base revision. The release run rebuilt and signed off all four configurations of release 1.0 in one clean ``make signoff``. The grade's runs GL and GT1 to GT4 are of the 1 GHz grade, in the working build. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
+Each row is one run of the flow at one level, with the RTL of its time. Runs F and FT are of the final revision, and C, T and T2 of the base revision. The release run rebuilt and signed off all four configurations of release 1.0 in one clean ``make signoff``. The grade's runs GL and GT1 to GT4 are of the 1 GHz grade, in the working build, and the release run of 1.1 rebuilt and signed off all six configurations in one clean ``make signoff`` (its released rows equal those of release 1.0). Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
 
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps  Overflow  DRC  Area um2
@@ -35,6 +35,8 @@ Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps
 `grade_1g`_ (GL, lane)         lane   sign-off       +57.7   0           +11.8    0         0    7,363
 `grade_1g`_ (GT1, top)         top    sign-off       -0.2    -0.2        +14.5    0         --   59,654
 `grade_1g`_ (GT4, top)         top    sign-off       +9.6    0           +14.6    0         0    59,494
+`release_1_1`_ (1 GHz lane)    lane   sign-off       +57.7   0           +11.8    0         0    7,363
+`release_1_1`_ (1 GHz top)     top    sign-off       +9.6    0           +14.6    0         0    59,494
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 
 For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed top is pictured in ``fiber_walker_routed.png``, and the 1 GHz grade's routed top of run GT4 in ``fiber_walker_1g_routed.png``. The grade's runs are at 1.000 ns; GT1 is the partial sign-off of slack, electrical and clocks before its threshold swap, and its whole sign-off failed the frozen pins.
@@ -56,6 +58,7 @@ The placed base lane and base top of the release run (run 1.0, the placed databa
 .. _top_eco_and_final: top_eco_and_final_revision.rst
 .. _release_run: release_run.rst
 .. _grade_1g: grade_1g.rst
+.. _release_1_1: release_1_1.rst
 
 .. _top_second_route: top_second_route.rst
 .. _top_third_route: top_third_route.rst

@@ -57,7 +57,7 @@ Hold buffers of GT4's routed top, by the worst hold path through each (``doc/spe
 A clean run
 -----------
 
-``make signoff`` ran in a fresh clone of commit ead42a1 (the grade's first top, before the top's pin file and RTL change), with an empty ``build/``, an empty ``HOME`` and the pinned thread counts, from 20:07 UTC. Its first phase built all six layouts by about 21:00 UTC, and the final DEFs of the base lane, the base top, the final lane, the final top and the 1 GHz lane equal the working build's byte for byte, as does the 1 GHz lane's GDS (the GDS merge now writes zero time stamps). Its second phase signed off the base lane and the 1 GHz lane side by side, both SIGNOFF PASS. The run was then stopped: its 1 GHz top was the superseded GT1, and it shared the machine with the runs above. It is no release run, and it did not show the time of a whole ``make signoff``. That commit also held the fault of the hand-off rules that a later commit mended (the rules of both modes' SDCs ran together), so its last step, the reading of every hand-off SDC, would have failed.
+``make signoff`` ran in a fresh clone of commit ead42a1 (the grade's first top, before the top's pin file and RTL change), with an empty ``build/``, an empty ``HOME`` and the pinned thread counts, from 20:07 UTC. Its first phase built all six layouts by about 21:00 UTC, and the final DEFs of the base lane, the base top, the final lane, the final top and the 1 GHz lane equal the working build's byte for byte, as does the 1 GHz lane's GDS (the GDS merge now writes zero time stamps). Its second phase signed off the base lane and the 1 GHz lane side by side, both SIGNOFF PASS. The run was then stopped: its 1 GHz top was the superseded GT1, and it shared the machine with the runs above. It is no release run, and it did not show the time of a whole ``make signoff``. That commit also held the fault of the hand-off rules that a later commit mended (the rules of both modes' SDCs ran together), so its last step, the reading of every hand-off SDC, would have failed. The release run of commit 2b7b481 that followed ("Release run of 1.1") rebuilt all six layouts and signed them off, with the same DEFs and figures as GL and GT4.
 
 Sign-off of GT4
 ---------------
