@@ -154,4 +154,4 @@ In this run the base top's back end was built twice: the clock tree, routing and
 Not run
 -------
 
-Nothing of ``make signoff`` was left out. ``signoff run --release`` ran on the two grade configurations only; the released configurations had theirs in release 1.0, from the same files, and this run's sign-offs of them equal that record. The self-tests of the own scripts ran with the base revision only. The DRC deck judges the sign-off command's draw of windows (36 of the lane's 120, 198 of the top's 990), and the shift and reset simulations run with zero delay on RVT models with one seed and no capture mode, as the README lists. ``make signoff`` with commit 4f08dd2 has not been run whole.
+Nothing of ``make signoff`` was left out. The hand-off views of all six configurations (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode) were written in this run, since ``make handoff-check`` reads them; ``make handoff``, run in the same clone after the release runs, found every view current and rebuilt nothing (29 s, exit 0). ``signoff run --release`` ran on the two grade configurations only; the released configurations had theirs in release 1.0, from the same files, and this run's sign-offs of them equal that record. The self-tests of the own scripts ran with the base revision only. The DRC deck judges the sign-off command's draw of windows (36 of the lane's 120, 198 of the top's 990), and the shift and reset simulations run with zero delay on RVT models with one seed and no capture mode, as the README lists. ``make signoff`` with commit 4f08dd2 has not been run whole.
