@@ -54,7 +54,7 @@ $(1)_HANDOFF = $(BUILD)/$(1)/final/walker_lane.def $(BUILD)/$(1)/final/walker_la
 endef
 
 define backend_stage
-$(BUILD)/$(1)/$(2).hash: $(call stage_inputs,$(BUILD)/$(1)/$(2),$(1)) FORCE
+$(BUILD)/$(1)/$(2).hash: $(call stage_inputs,$(BUILD)/$(1)/$(2),$(1)) flow/scan_order.tcl flow/eco_steps.tcl FORCE
 	$$(call update_hash,$$($(1)_LAYOUT_ENV))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$($(1)_LAYOUT_ENV) FLOW_IN=$$($(BUILD)/$(1)/$(2).input) FLOW_OUT=$$@ \

@@ -22,14 +22,16 @@ $(TOP)/cts/0_relink.odb: $(TOP)/cts/0_relink.hash
 	$(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/place/8_repair.def FLOW_OUT=$@ \
 	  $(LAYOUT) -log $(TOP)/cts/0_relink.log flow/top/relink.tcl > /dev/null
 
-TOP_BACKEND_STAGES = cts/1_stitch cts/2_cts route/1_route route/2_eco
+# Its clock tree stage brings clk_cfg to the mean arrival of clk_core's registers, as the 1 GHz top's does.
+TOP_BACKEND_STAGES = cts/1_stitch cts/2_balance route/1_route route/2_eco
 $(TOP)/cts/1_stitch.input = $(TOP)/cts/0_relink.odb
-$(TOP)/cts/2_cts.input = $(TOP)/cts/1_stitch.odb
-$(TOP)/route/1_route.input = $(TOP)/cts/2_cts.odb
+$(TOP)/cts/2_balance.input = $(TOP)/cts/1_stitch.odb
+$(TOP)/route/1_route.input = $(TOP)/cts/2_balance.odb
 $(TOP)/route/2_eco.input = $(TOP)/route/1_route.odb
 
 define top_backend_stage
-$(TOP)/$(1).hash: $(call stage_inputs,$(TOP)/$(1),fiber_walker) flow/top/noc_routing.tcl $(TOP_LANE_FILES) FORCE
+$(TOP)/$(1).hash: $(call stage_inputs,$(TOP)/$(1),fiber_walker) flow/top/noc_routing.tcl flow/cts.tcl flow/clock_balance.tcl \
+  flow/scan_order.tcl flow/eco_steps.tcl $(TOP_LANE_FILES) FORCE
 	$$(call update_hash,$$(TOP_BACKEND_ENV))
 $(TOP)/$(1).odb: $(TOP)/$(1).hash
 	$$(TOP_BACKEND_ENV) FLOW_IN=$$($(TOP)/$(1).input) FLOW_OUT=$$@ \
@@ -71,17 +73,18 @@ signoff-top: $(TOP_HANDOFF)
 .PHONY: top-final signoff-top
 
 # The final revision's top is the base top's routed layout on the final lane's views. Its ECO stage repairs the
-# slews at the lane pins, whose drivers differ from the base lane's, and the final lane's GDS is merged.
+# slews at the lane pins, whose drivers differ from the base lane's, and the setup of paths to the lane pins,
+# whose delays inside the lane differ, and the final lane's GDS is merged.
 TOP_REVISION = $(BUILD)/fiber_walker_final
 TOP_FINAL_REVISION = $(TOP_REVISION)/final
 LANE_FINAL_REVISION = $(BUILD)/walker_lane_final/final
 TOP_REVISION_ENV = $(subst $(TOP_LANE_VIEWS),$(LANE_FINAL_REVISION),$(TOP_BACKEND_ENV))
 $(TOP_REVISION)/route/2_eco.hash: $(TOP)/route/2_eco.odb flow/load.tcl $(LAYOUT_HOOKS) flow/top/settings.tcl flow/top/eco.tcl \
-  constraints/fiber_walker.func.sdc $(LANE_FINAL_REVISION)/walker_lane.lef \
+  flow/eco_steps.tcl constraints/fiber_walker.func.sdc $(LANE_FINAL_REVISION)/walker_lane.lef \
   $(foreach corner,ss tt ff,$(LANE_FINAL_REVISION)/walker_lane_$(corner).lib) FORCE
-	$(call update_hash,$(TOP_REVISION_ENV))
+	$(call update_hash,$(TOP_REVISION_ENV) FLOW_ECO_SLEWS=1 FLOW_ECO_SETUP=1)
 $(TOP_REVISION)/route/2_eco.odb: $(TOP_REVISION)/route/2_eco.hash
-	$(TOP_REVISION_ENV) FLOW_ECO_SLEWS=1 FLOW_IN=$(TOP)/route/2_eco.odb FLOW_OUT=$@ \
+	$(TOP_REVISION_ENV) FLOW_ECO_SLEWS=1 FLOW_ECO_SETUP=1 FLOW_IN=$(TOP)/route/2_eco.odb FLOW_OUT=$@ \
 	  $(LAYOUT) -log $(TOP_REVISION)/route/2_eco.log flow/top/eco.tcl > /dev/null
 $(TOP_FINAL_REVISION)/fiber_walker.hash: $(TOP_REVISION)/route/2_eco.odb flow/load.tcl flow/top/settings.tcl \
   constraints/fiber_walker.func.sdc flow/top/finish.tcl FORCE
@@ -128,7 +131,7 @@ TOP_1G_ENV = $(fiber_walker_1g_LAYOUT_ENV) FLOW_BLOCK_LIB_TYPICAL=$(LANE_1G)/wal
 top_1g_stage_env = $(TOP_1G_ENV) $(if $(filter route/2_eco,$(1)),FLOW_ECO_SLEWS=1)
 define top_1g_stage
 $(TOP_1G)/$(1).hash: $(call stage_inputs,$(TOP_1G)/$(1),fiber_walker_1g) flow/top/noc_routing.tcl flow/cts.tcl \
-  flow/clock_balance.tcl FORCE
+  flow/clock_balance.tcl flow/scan_order.tcl flow/eco_steps.tcl FORCE
 	$$(call update_hash,$(call top_1g_stage_env,$(1)))
 $(TOP_1G)/$(1).odb: $(TOP_1G)/$(1).hash
 	$(call top_1g_stage_env,$(1)) FLOW_IN=$$($(TOP_1G)/$(1).input) FLOW_OUT=$$@ \

@@ -1,5 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/$::env(FLOW_LEVEL_DIR)/settings.tcl
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
 set reports [file rootname $::env(FLOW_OUT)]
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -120,8 +121,10 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer, on the same branch, because its clock
-# pin would load a leaf beyond the clock slew limit.
+# Each SRAM gets a buffer of its own on the branch of the nearest leaf, because its clock pin would load a leaf
+# beyond the clock slew limit. The buffer stands at the SRAM's clock pin and is the tree's largest, because
+# a leaf-sized buffer beside its leaf drove up to 78 um of wire into the pin and clocked the cache banks some
+# 90 ps after the registers that write them, which took about 1,000 hold buffers at the top.
 set sram_count 0
 foreach entry $sram_clocks {
   lassign $entry term root
@@ -142,19 +145,23 @@ foreach entry $sram_clocks {
     error "no leaf of $root for [[$term getInst] getName]"
   }
   set leaf_buffer [$nearest getInst]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_count]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_sram_$sram_count]
   set sram_net [odb::dbNet_create $block clknet_sram_$sram_count]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $sram_net
   $term connect $sram_net
-  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "[[$term getInst] getName]: clkbuf_sram_$sram_count beside [$leaf_buffer getName], [expr {$best / 1000.0}] um away"
+  puts "[[$term getInst] getName]: clkbuf_sram_$sram_count on the branch of [$leaf_buffer getName], [expr {$best / 1000.0}] um away"
   incr sram_count
 }
 global_connect
 detailed_placement
+
+# Now that the leaves stand, the flops of a leaf follow each other in their chain, so that the shift paths
+# between them see no skew.
+puts "scan runs put in leaf order: [scan_order_by_leaf $block]"
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now that the
 # tree stands. scan_en stays free for the shift paths, as in placement.
@@ -166,10 +173,75 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports.skew_tree.txt
 
-# repair: setup at the slow corner, hold at both; the SRAMs ask 50 ps of hold at every input
+# A scan flop whose clock-to-output is too fast for its neighbour's scan input at zero skew would take a hold
+# buffer for every shift path that it launches: at FF the LVT and SLVT flops keep under 16 ps against the 15 ps
+# hold margin, RVT about 22 ps. Such a flop becomes RVT where 30 ps of setup slack at its data input and output
+# leave room for the change, and setup repair takes back what that costs.
+set scan_slower_threshold {SL R L R}
+set slower 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFHx[0-9]+_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> base vt]} continue
+  if {![dict exists $scan_slower_threshold $vt]} continue
+  set next [scan_next_pin $inst]
+  if {$next eq "" || ![string match SDFH* [[[$next getInst] getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[get_property [get_pins $name/D] slack_max] < 30.0 || [get_property [get_pins $name/QN] slack_max] < 30.0} continue
+  $inst swapMaster [$db findMaster $base[dict get $scan_slower_threshold $vt]]
+  incr slower
+}
+puts "scan flops given a slower threshold: $slower"
+
+# repair: setup at the slow corner, hold at both without taking setup under its margin; the SRAMs ask 50 ps of
+# hold at every input
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -setup_margin 10
+
+# Threshold recovery. A logic cell off the clock tree whose paths keep 40 ps of setup slack moves one threshold
+# up, in two passes, and moves back where its paths then keep under 25 ps, since a slow cell on a long wire
+# changes by more than the first figure suggests. The hold buffers that the slower cells leave with 35 ps of
+# hold slack then come out, one at a time with slacks read again, and hold repair mends what falls short.
+proc output_slack {inst} {
+  set worst 1e9
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      return -1e9
+    }
+    set worst [expr {min($worst, [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slack_max])}]
+  }
+  return $worst
+}
+set higher_threshold {SL L L R}
+foreach pass {1 2} {
+  set recovered 0
+  set returned 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base vt] ||
+        [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]] || [string match clk* [$inst getName]] ||
+        [$inst isDoNotTouch] || [output_slack $inst] < 40.0} continue
+    $inst swapMaster [$db findMaster $base[dict get $higher_threshold $vt]]
+    if {[output_slack $inst] < 25.0} {
+      $inst swapMaster $master
+      incr returned
+    } else {
+      incr recovered
+    }
+  }
+  puts "threshold recovery, pass $pass: $recovered cells one threshold up, $returned moved back"
+}
+set removed 0
+foreach inst [get_cells hold*] {
+  set name [get_full_name $inst]
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  if {[get_property $output slack_min] < 35.0 || [get_property $output slack_max] < 20.0} continue
+  remove_buffers $inst
+  incr removed
+}
+puts "hold buffers taken out after threshold recovery: $removed"
+repair_timing -hold -hold_margin 15 -setup_margin 10
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,18 +1,13 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/$::env(FLOW_LEVEL_DIR)/settings.tcl
+source $::env(FLOW_SCRIPTS)/eco_steps.tcl
 set reports [file rootname $::env(FLOW_OUT)]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # timing of the routed database on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports.spef
-foreach corner $corners {
-  read_spef -corner $corner $reports.spef
-}
-report_worst_slack -max -digits 1 > $reports.before.txt
-report_worst_slack -min -digits 1 >> $reports.before.txt
+time_extracted $reports
 
 # Hold buffers were sized on estimated wires. Those whose paths keep 45 ps of hold slack on the routed wires,
 # three times a buffer's delay at FF, come out one at a time until the cells are back under the planned
@@ -64,11 +59,6 @@ foreach driver $drivers {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports.congestion.rpt
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
-
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-check_placement -verbose
-global_connect
+route_changes $reports M5
 
 write_db $::env(FLOW_OUT)

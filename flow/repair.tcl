@@ -8,6 +8,59 @@ estimate_parasitics -placement
 # design rules, then setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin 0
+
+# A gate on the way to an output port may sit far off it, next to another of its inputs such as the reset from
+# the far edge, so that the path crosses the die and comes back. On each port still short of setup, the cells
+# that drive nothing but the next stage of its worst path are set out evenly on the line from the last cell
+# with other loads to the pin, and setup is repaired again.
+set block [ord::get_db_block]
+set straightened 0
+foreach port [all_outputs] {
+  if {[get_property $port slack_max] >= 0.0} continue
+  lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found pin_x pin_y
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set chain {}
+  while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential] || [$driver isFixed]} break
+    lappend chain $driver
+    set worst ""
+    foreach term [$driver getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      set slack [get_property [get_pins [$driver getName]/[[$term getMTerm] getName]] slack_max]
+      if {$worst eq "" || $slack < $best} {
+        set worst $term
+        set best $slack
+      }
+    }
+    if {$worst eq ""} break
+    set net [$worst getNet]
+  }
+  if {$net eq "NULL" || [llength $chain] < 2} continue
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lassign [$term getAvgXY] found start_x start_y
+    }
+  }
+  set count [llength $chain]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($count - $index) / ($count + 1)}]
+    [lindex $chain $index] setLocation [expr {int($pin_x + ($start_x - $pin_x) * $share)}] \
+      [expr {int($pin_y + ($start_y - $pin_y) * $share)}]
+  }
+  puts "[get_full_name $port]: $count cells set out on the line to the pin"
+  incr straightened
+}
+if {$straightened > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_connect

@@ -1,26 +1,24 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/$::env(FLOW_LEVEL_DIR)/settings.tcl
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
 
 # scan flops with their centres
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend flops [list $inst {*}[scan_centre $inst]]
 }
 
-# Chains take columns of equal count from west to east. Each runs north up the west half of its column and
-# back south down the east half, so both of its ends lie near the scan pins on the south edge.
-set flops [lsort -integer -index 1 $flops]
-set count [llength $flops]
+# Chains take equal counts of the flops in clock tree order, so that a chain changes clock gate only where the
+# order does, each turned so that its ends lie near its scan pins.
+set order [scan_order_by_branch $flops]
+set count [llength $order]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set column [lrange $flops $first $last]
-  set middle [expr {[llength $column] / 2}]
-  set order [concat [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$middle - 1}]]] \
-    [lsort -integer -decreasing -index 2 [lrange $column $middle end]]]
+  set order_of_chain [scan_orient [lrange $order $first $last] [scan_port_point $block "scan_in\[$chain\]"] \
+    [scan_port_point $block "scan_out\[$chain\]"]]
 
   set input [$block findBTerm "scan_in\[$chain\]"]
   set previous [$input getNet]
@@ -28,8 +26,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $previous
   }
-  foreach flop $order {
-    set inst [lindex $flop 0]
+  foreach inst $order_of_chain {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -50,7 +47,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set buffer_input [$port_buffer findITerm A]
   $buffer_input disconnect
   $buffer_input connect $previous
-  puts "scan chain $chain: [llength $order] flops"
+  puts "scan chain $chain: [llength $order_of_chain] flops, [scan_branch_changes $order_of_chain] changes of clock gate"
 }
 
 # no flop may still shift from itself

@@ -1,18 +1,13 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/top/settings.tcl
+source $::env(FLOW_SCRIPTS)/eco_steps.tcl
 set reports [file rootname $::env(FLOW_OUT)]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # timing of the routed database on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports.spef
-foreach corner $corners {
-  read_spef -corner $corner $reports.spef
-}
-report_worst_slack -max -digits 1 > $reports.before.txt
-report_worst_slack -min -digits 1 >> $reports.before.txt
+time_extracted $reports
 
 # Hold was repaired on global routes and lost about 8 ps to the extracted wires. Timed flat with the lanes,
 # a path into the top's port registers loses 4 to 8 ps more, because the port budgets then count from the
@@ -20,7 +15,7 @@ report_worst_slack -min -digits 1 >> $reports.before.txt
 # here, on extracted wires, and only the new buffers move.
 set hold_margin 15
 foreach inst [$block getInsts] {
-  set before([$inst getName]) 1
+  set before([$inst getName]) [[$inst getMaster] getName]
 }
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,10 +26,17 @@ global_route -start_incremental
 if {[info exists ::env(FLOW_ECO_SLEWS)]} {
   repair_design -slew_margin 20
 }
+
+# Its lane's ports also keep the base lane's budgets but not its delays, so a path to a lane pin can end short
+# of setup on the base top's cells. Such paths are mended by cell size and threshold alone, and a resized cell
+# may move like a new one.
+if {[info exists ::env(FLOW_ECO_SETUP)]} {
+  repair_timing -setup -setup_margin 5 -sequence {size vt_swap}
+}
 repair_timing -hold -hold_margin $hold_margin
 set added {}
 foreach inst [$block getInsts] {
-  if {![info exists before([$inst getName])]} {
+  if {![info exists before([$inst getName])] || $before([$inst getName]) ne [[$inst getMaster] getName]} {
     lappend added $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -46,9 +48,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "buffers added: [llength $added]"
+puts "cells added or resized: [llength $added]"
 
-# incremental route of the nets that gained a buffer
+# incremental route of the nets that gained a buffer or a resized cell
 foreach inst $added {
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -57,11 +59,6 @@ foreach inst $added {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $reports.congestion.rpt
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-check_placement -verbose
-global_connect
+route_changes $reports M7
 
 write_db $::env(FLOW_OUT)

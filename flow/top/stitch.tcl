@@ -1,94 +1,102 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/top/settings.tcl
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 set lanes [lsort [lmap cell [get_cells -filter "ref_name == walker_lane"] {get_full_name $cell}]]
 
-# clock port behind each net of the clock network, through clock gates and buffers
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # scan flops by clock, with their centres
 set domains [dict create clk_core {} clk_cfg {} clk_noc {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  set clock [scan_branch [[$inst findITerm CLK] getNet] 1]
   if {![dict exists $domains $clock]} {
     error "[$inst getName] is clocked from '$clock'"
   }
-  set box [$inst getBBox]
-  dict lappend domains $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend domains $clock [list $inst {*}[scan_centre $inst]]
 }
 dict for {clock flops} $domains {
   puts "$clock: [llength $flops] scan flops"
 }
 
-# A column runs north up its west half and back south down its east half, so both of its ends lie near
-# the south band, where the scan pins and the lanes' scan pins are.
-proc column_order {column} {
-  set column [lsort -integer -index 1 $column]
-  set middle [expr {[llength $column] / 2}]
-  set order [concat [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$middle - 1}]]] \
-    [lsort -integer -decreasing -index 2 [lrange $column $middle end]]]
-  return [lmap flop $order {lindex $flop 0}]
-}
-
-# The sixteen core segments take columns of equal count from west to east, so the segments of chains
-# 4n to 4n+3 lie nearest lane n, whose chains they follow.
-set core_chains [expr {$scan_chains - 2}]
-set core_flops [lsort -integer -index 1 [dict get $domains clk_core]]
-set count [llength $core_flops]
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [column_order [lrange $core_flops $first $last]]
-}
-lappend chains [column_order [dict get $domains clk_cfg]]
-# Chain 17 runs from stage 1 back to stage 0, so that it ends next to the scan pins on a flop of stage 0.
-lappend chains [lreverse [column_order [dict get $domains clk_noc]]]
-
-# Each synchronizer's first stage shifts straight into its second, so that no chain ends on it and its
-# output feeds nothing else.
-foreach inst [$block getInsts] {
-  if {![string match *.stage1_n* [$inst getName]]} continue
-  set second [$block findInst [string map {stage1_n stage2_n} [$inst getName]]]
-  if {$second eq "NULL"} {
-    error "[$inst getName] has no second stage"
+# Each domain's flops in clock tree order, with each synchronizer's first stage ahead of its second, so that
+# it shifts straight into it, no chain ends on it and its output feeds nothing else.
+proc domain_order {block flops} {
+  set firsts {}
+  set rest {}
+  foreach flop $flops {
+    if {[string match *.stage1_n* [[lindex $flop 0] getName]]} {
+      lappend firsts [lindex $flop 0]
+    } else {
+      lappend rest $flop
+    }
   }
-  set chains [lmap chain $chains {lsearch -all -inline -not -exact $chain $inst}]
-  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set position [lsearch -exact [lindex $chains $chain] $second]
-    if {$position >= 0} {
-      lset chains $chain [linsert [lindex $chains $chain] $position $inst]
-      puts "[$inst getName] shifts into [$second getName] on chain $chain"
+  set order [scan_order_by_branch $rest]
+  foreach inst $firsts {
+    set second [$block findInst [string map {stage1_n stage2_n} [$inst getName]]]
+    set position [lsearch -exact $order $second]
+    if {$second eq "NULL" || $position < 0} {
+      error "[$inst getName] has no second stage in its domain"
+    }
+    set order [linsert $order $position $inst]
+    puts "[$inst getName] shifts into [$second getName]"
+  }
+  return $order
+}
+
+# Domain orders cut into segments of equal count. A cut between a synchronizer's two stages moves the flop
+# after the second stage ahead of the first, so that the pair stays in one segment.
+proc cut_segments {order segments} {
+  set count [llength $order]
+  for {set segment 1} {$segment < $segments} {incr segment} {
+    set cut [expr {$segment * $count / $segments}]
+    if {[string match *.stage1_n* [[lindex $order [expr {$cut - 1}]] getName]]} {
+      set moved [lindex $order [expr {$cut + 1}]]
+      set order [linsert [lreplace $order [expr {$cut + 1}] [expr {$cut + 1}]] [expr {$cut - 1}] $moved]
+    }
+  }
+  set cuts {}
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    lappend cuts [lrange $order [expr {$segment * $count / $segments}] [expr {($segment + 1) * $count / $segments - 1}]]
+  }
+  return $cuts
+}
+
+# The sixteen core segments follow the tree's order from west to east, as the four lanes stand, each turned so
+# that its ends lie near its lane's scan output and its own scan_out pin. Chains 16 and 17 run from port to port.
+set core_chains [expr {$scan_chains - 2}]
+set chains {}
+set chain 0
+foreach segment [cut_segments [domain_order $block [dict get $domains clk_core]] $core_chains] {
+  set lane [$block findInst [lindex $lanes [expr {$chain / 4}]]]
+  lassign [[$lane findITerm "scan_out\[[expr {$chain % 4}]\]"] getAvgXY] found x y
+  lappend chains [scan_orient $segment [list $x $y] [scan_port_point $block "scan_out\[$chain\]"]]
+  incr chain
+}
+foreach clock {clk_cfg clk_noc} {
+  lappend chains [scan_orient [domain_order $block [dict get $domains $clock]] \
+    [scan_port_point $block "scan_in\[$chain\]"] [scan_port_point $block "scan_out\[$chain\]"]]
+  incr chain
+}
+
+# a segment turned end for end puts each second stage back behind its first
+set chains [lmap order $chains {
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set inst [lindex $order $position]
+    if {[string match *.stage1_n* [$inst getName]] &&
+        [lindex $order [expr {$position - 1}]] eq [$block findInst [string map {stage1_n stage2_n} [$inst getName]]]} {
+      set order [lreplace $order [expr {$position - 1}] $position $inst [lindex $order [expr {$position - 1}]]]
+    }
+  }
+  set order
+}]
+foreach order $chains {
+  foreach inst $order {
+    if {![string match *.stage1_n* [$inst getName]]} continue
+    set position [lsearch -exact $order $inst]
+    if {[lindex $order [expr {$position + 1}]] ne [$block findInst [string map {stage1_n stage2_n} [$inst getName]]]} {
+      error "[$inst getName] does not shift straight into its second stage"
     }
   }
 }
@@ -155,7 +163,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] $start"
-  puts "scan chain $chain: [llength $order] flops after $start"
+  puts "scan chain $chain: [llength $order] flops after $start, [scan_branch_changes $order] changes of clock gate"
 }
 close $report
 global_connect

@@ -7,6 +7,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/top/settings.tcl
+source $::env(FLOW_SCRIPTS)/eco_steps.tcl
 set reports [file rootname $::env(FLOW_OUT)]
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
@@ -109,20 +110,10 @@ foreach net $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-check_placement -verbose
-global_connect
+route_changes $reports M7
 puts "constant outputs given a tie cell of their own: $tied"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports.spef
-foreach corner $corners {
-  read_spef -corner $corner $reports.spef
-}
-report_worst_slack -max -digits 1 > $reports.before.txt
-report_worst_slack -min -digits 1 >> $reports.before.txt
+time_extracted $reports
 
 # worst hold slack of the paths through an instance's outputs
 proc swap_hold_slack {inst} {
@@ -151,7 +142,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
     set inst [$block findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $tried [$inst getName]]} continue
     dict set tried [$inst getName] 1
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base] || [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master]} continue
