@@ -159,7 +159,20 @@ ci-place: ci-flow ci-equivalence ci-floorplan
 check-top: $(BUILD)/fiber_walker/place/8_repair.odb
 	python3 scripts/check_floorplan.py fiber_walker $(BUILD)/fiber_walker/place/8_repair.def flow/top/settings.tcl \
 	  --lef $(LANE_VIEWS)/walker_lane.lef
-.PHONY: check-top
+
+# The placed DEF holds no chains yet, so the self-test reads the top's final DEF. It must pass intact and fail
+# with chain 5's own flops moved ahead of lane 1 chain 1, the order before the RTL's.
+CHECK_TOP_DEF ?= $(BUILD)/fiber_walker/final/fiber_walker.def
+CHECK_TOP_LEF ?= $(BUILD)/walker_lane/final/walker_lane.lef
+CHECK_TOP_WRONG = $(BUILD)/fiber_walker/check/segment_first
+check-top-selftest:
+	python3 scripts/check_floorplan.py fiber_walker $(CHECK_TOP_DEF) flow/top/settings.tcl --lef $(CHECK_TOP_LEF)
+	@mkdir -p $(dir $(CHECK_TOP_WRONG))
+	python3 scripts/break_def.py $(CHECK_TOP_DEF) $(CHECK_TOP_WRONG).def --segment-first 5
+	python3 scripts/check_floorplan.py fiber_walker $(CHECK_TOP_WRONG).def flow/top/settings.tcl --lef $(CHECK_TOP_LEF) \
+	  > $(CHECK_TOP_WRONG).txt ; status=$$? ; cat $(CHECK_TOP_WRONG).txt ; \
+	  [ $$status -ne 0 ] && grep -q '^FAIL  scan:lane_inputs: .*u_lane1/scan_in\[1\]' $(CHECK_TOP_WRONG).txt
+.PHONY: check-top check-top-selftest
 
 # pictures of the placed levels, for runs/
 runs/walker_lane_placed.png: $(BUILD)/walker_lane/place/8_repair.odb flow/picture.tcl
@@ -229,6 +242,9 @@ include flow/handoff.mk
 # hand-off views of both revisions at both levels
 include flow/handoff_views.mk
 
+# hold buffers by group, scan flops and their shift slack, in each configuration's routed database
+include flow/hold_count.mk
+
 # scan shift through every chain and the reset X check, on the final netlists of both levels
 include flow/scan_sim.mk
 
@@ -273,14 +289,15 @@ signoff-grade-1g:
 	$(MAKE) handoff-figures $(GRADE_1G_FIGURES)
 	$(MAKE) scan-shift xcheck $(GRADE_1G_SCAN)
 	$(MAKE) handoff-figures handoff-selftest $(RELEASED_AS_BUILT)
-	$(MAKE) scan-shift xcheck scan-selftest xcheck-selftest
+	$(MAKE) scan-shift xcheck scan-selftest xcheck-selftest check-top-selftest
+	$(MAKE) hold-count hold-count-cts hold-count-selftest $(RELEASED_AS_BUILT)
 	$(MAKE) handoff-figures $(FINAL_REVISION_FIGURES) $(RELEASED_AS_BUILT)
 	$(MAKE) scan-shift xcheck $(FINAL_REVISION_SCAN)
 signoff-base:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) handoff-figures handoff-selftest
-	$(MAKE) scan-shift xcheck scan-selftest xcheck-selftest
+	$(MAKE) scan-shift xcheck scan-selftest xcheck-selftest check-top-selftest
 signoff-final-revision:
 	$(MAKE) signoff-lane-final-revision
 	$(MAKE) signoff-top-final-revision

@@ -146,4 +146,4 @@ After the power grid every flop (``DFFHQNx1`` to ``x3``) is swapped for the scan
 Checks
 ------
 
-``scripts/check_floorplan.py`` reads a placed DEF and the level's settings and holds them to this document: utilization (standard cells without fill, decap and taps over the core less the macros, at most 50% for the lane), macro orientation (R0 or MY), macros inside the die, apart and on their edge, no cell within 2 um of a macro, a tap within 30 um of every cell, pin edges and layers, routing layers of the settings, the scan swap, and the chains once they are stitched. ``make ci-floorplan`` runs it on the placed lane and once on ``tests/cases/floorplan_wrong_settings``, where it must fail. On the stitched layouts it traces every chain from its scan input or from a lane's scan output. A chain must keep one clock and must not end on the first stage of a reset synchronizer (``stage1_n``), and every scan input of a lane must come from a ``scan_in`` port. The last rule fails on the routed top of ``top_fourth_route``, whose segments still ran ahead of the lane chains (16 lane scan inputs). That check was seen to fail on a copy of the routed lane's DEF in which the last flop of chain 0 was renamed ``u_reset_core.stage1_n``.
+``scripts/check_floorplan.py`` reads a placed DEF and the level's settings and holds them to this document: utilization (standard cells without fill, decap and taps over the core less the macros, at most 50% for the lane), macro orientation (R0 or MY), macros inside the die, apart and on their edge, no cell within 2 um of a macro, a tap within 30 um of every cell, pin edges and layers, routing layers of the settings, the scan swap, and the chains once they are stitched. ``make ci-floorplan`` runs it on the placed lane and once on ``tests/cases/floorplan_wrong_settings``, where it must fail. On the stitched layouts it traces every chain from its scan input or from a lane's scan output. A chain must keep one clock and must not end on the first stage of a reset synchronizer (``stage1_n``), and every scan input of a lane must come from a ``scan_in`` port. The last rule fails on the routed top of ``top_fourth_route``, whose segments still ran ahead of the lane chains (16 lane scan inputs). That check was seen to fail on a copy of the routed lane's DEF in which the last flop of chain 0 was renamed ``u_reset_core.stage1_n``. The placed top holds no chains yet, so ``make check-top`` cannot see their order. ``make check-top-selftest`` runs the check on the top's final DEF, where it must pass, and on a copy written by ``scripts/break_def.py`` in which chain 5 runs through its own flops before lane 1 chain 1, where ``scan:lane_inputs`` must fail. On release 1.1's final DEF the intact run passed and the copy failed with ``FAIL  scan:lane_inputs: 1 lane scan inputs not fed from a scan_in port ['u_lane1/scan_in[1]']``.

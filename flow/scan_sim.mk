@@ -48,9 +48,12 @@ scan-shift-top: $(SCAN_SIM)/cell_flavours.v
 	$(call run_bench,fiber_walker_scan,$(SCAN_SIM)/fiber_walker_scan.f $(TOP_CHAINS),fiber_walker_scan_tb,,fiber_walker: scan shift passed)
 scan-shift: scan-shift-lane scan-shift-top
 
-# Each must fail: a lane copy with chain 2 tied to 0 halfway along, traced and shifted at both levels, and
-# the intact lane against one chain's polarity flipped and another's length one flop too long.
+# Each must fail: a lane copy with chain 2 tied to 0 halfway along, traced and shifted at both levels, the
+# intact lane against one chain's polarity flipped and another's length one flop too long, and a top copy whose
+# chain 5 passes its own flops before lane 1 chain 1, traced. That copy keeps every length and polarity, so only
+# the trace can tell it apart, and it must fail for its order.
 CUT_LANE = $(SCAN_SIM)/walker_lane_cut.v
+SEGMENT_FIRST_TOP = $(SCAN_SIM)/fiber_walker_segment_first.v
 scan-selftest: $(SCAN_SIM)/cell_flavours.v
 	$(call netlists_present,$(SCAN_SIM_LANE) $(SCAN_SIM_TOP))
 	$(call trace_lane,$(SCAN_SIM_LANE),$(LANE_CHAINS))
@@ -65,6 +68,9 @@ scan-selftest: $(SCAN_SIM)/cell_flavours.v
 	! $(call run_bench,walker_lane_long_scan,$(SCAN_SIM)/walker_lane_scan.f $(SCAN_SIM)/walker_lane_long.chains.f,walker_lane_scan_tb,,walker_lane: scan shift passed)
 	$(call trace_top,$(SCAN_SIM_TOP),$(SCAN_SIM_LANE),$(TOP_CHAINS))
 	! $(call trace_top,$(SCAN_SIM_TOP),$(CUT_LANE),$(SCAN_SIM)/fiber_walker_cut.chains.f)
+	$(NETLIST_SIM) break $(SCAN_SIM_TOP) $(SEGMENT_FIRST_TOP) --segment-first 5
+	! $(call trace_top,$(SEGMENT_FIRST_TOP),$(SCAN_SIM_LANE),$(SCAN_SIM)/fiber_walker_segment_first.chains.f)
+	grep -q '^FAIL  chain 5 holds [0-9]* own flops ahead of u_lane1 chain 1,' $(SCAN_SIM)/fiber_walker_segment_first.chains.txt
 	$(call file_list,fiber_walker_cut_scan,$(SCAN_SIM_TOP_FILES) $(CUT_LANE) $(SCAN_SIM_TOP) $(SCAN_BENCH) \
 	  tb/scan/fiber_walker_scan_tb.sv)
 	! $(call run_bench,fiber_walker_cut_scan,$(SCAN_SIM)/fiber_walker_cut_scan.f $(TOP_CHAINS),fiber_walker_scan_tb,,fiber_walker: scan shift passed)

@@ -25,7 +25,13 @@ both      top    16     ``clk_cfg``   105     inverts         top flops only
 both      top    17     ``clk_noc``   1,026   keeps polarity  top flops only
 ========  =====  =====  ============  ======  ==============  ==============================================
 
-The chain trace now also fails a chain whose top flops lie ahead of its lane chain. On the netlist of the earlier order (run G of "Top, fourth routed sign-off") it reported ``FAIL  chain 0 holds 448 own flops ahead of u_lane0 chain 0, whose scan input the RTL connects to scan_in[0]`` and the same for chains 1 to 15. The self-tests below were not run again.
+The chain trace now also fails a chain whose top flops lie ahead of its lane chain. On the netlist of the earlier order (run G of "Top, fourth routed sign-off") it reported ``FAIL  chain 0 holds 448 own flops ahead of u_lane0 chain 0, whose scan input the RTL connects to scan_in[0]`` and the same for chains 1 to 15.
+
+The self-tests were run again on release 1.1's final netlists of the base revision, with ``SCAN_SIM_TOP`` and ``SCAN_SIM_LANE`` set to them. ``make scan-selftest`` now also traces a copy of the top in the earlier order on one chain, written by ``scripts/netlist_sim.py break --segment-first 5``, in which ``scan_in[5]`` feeds the top segment, the segment's last flop feeds lane 1 chain 1, and that chain feeds the buffer to ``scan_out[5]``. The intact top traced clean and the copy failed with::
+
+    FAIL  chain 5 holds 449 own flops ahead of u_lane1 chain 1, whose scan input the RTL connects to scan_in[5]
+
+Note that the copy passes the shift simulation (``fiber_walker: scan shift passed, 18 chains, 26474 scan flops``), because its lengths and polarities are those of the intact top. The other cases of ``make scan-selftest`` failed as listed below, except that the top with the cut lane now measures 1,016 flops on chains 2, 6, 10 and 14, because the 449 top flops now follow the cut. ``make xcheck-selftest`` was not run again.
 
 The rest of this record describes the first simulation, in the earlier order.
 

@@ -252,8 +252,11 @@ def flavours_command(arguments):
 
 
 def break_command(arguments):
-    """Copy a netlist with one chain tied off at a flop halfway along it, or one output's driver taken away."""
+    """Copy a netlist with one chain tied off at a flop halfway along it, one output's driver taken away, or one
+    core chain's top segment moved ahead of its lane chain."""
     netlist = Netlist(arguments.netlist)
+    if arguments.segment_first is not None:
+        return segment_first(netlist, arguments)
     if arguments.chain is not None:
         _, misses = trace_chains(netlist)
         if misses:
@@ -288,6 +291,86 @@ def break_command(arguments):
         handle.write(text[:start] + statement + text[stop:])
     print(f'{arguments.copy}: {victim} pin {pin} now reads {replacement}')
     return 0
+
+
+def segment_first(netlist, arguments):
+    """The order before the RTL's: scan_in feeds the segment, whose last flop feeds the lane, whose scan output
+    feeds the buffer to scan_out."""
+    chain = arguments.segment_first
+    drivers = {}
+    for name, (cell, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            if pin in OUTPUT_PINS or pin == 'scan_out':
+                for index, net in enumerate(reversed(nets)):
+                    drivers[net] = (name, pin, index)
+    net = netlist.port_bits('scan_out')[chain]
+    reader = None
+    first = last = None
+    while net in drivers:
+        name, pin, index = drivers[net]
+        cell, pins = netlist.instances[name]
+        if pin == 'scan_out':
+            break
+        if SCAN_FLOP.match(cell):
+            last = last or (name, reader)
+            first = name
+            net = pins['SI'][0]
+        else:
+            reader = name
+            net = pins['A'][0]
+    if net not in drivers or first is None or last[1] is None:
+        print(f'FAIL  chain {chain} is no lane chain followed by a buffered top segment')
+        return 1
+    lane = name
+
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+    lane_input = connection(text, lane, 'scan_in', index)
+    lane_output = connection(text, lane, 'scan_out', index)
+    last_output = connection(text, last[0], 'QN', 0)
+    text = reconnect(text, first, 'SI', 0, lane_input)
+    text = reconnect(text, lane, 'scan_in', index, last_output)
+    text = reconnect(text, last[1], 'A', 0, lane_output)
+    with open(arguments.copy, 'w') as handle:
+        handle.write(text)
+    print(f'{arguments.copy}: chain {chain} runs from {lane_input} through {first} to {last[0]}, '
+          f'then {lane} chain {index} and {last[1]}')
+    return 0
+
+
+def statement_span(text, instance):
+    token = instance if re.fullmatch(r'\w+', instance) else '\\' + instance + ' '
+    start = text.find(' ' + token + ' (')
+    if start < 0:
+        sys.exit(f'FAIL  instance {instance} not found in the text')
+    return start, text.find(';', start)
+
+
+def pin_span(text, instance, pin):
+    start, stop = statement_span(text, instance)
+    found = re.compile(r'\.' + pin + r'\(\s*(\{[^}]*\}|[^()]*?)\s*\)', re.S).search(text, start, stop)
+    if not found:
+        sys.exit(f'FAIL  {instance} has no pin {pin}')
+    return found.start(1), found.end(1)
+
+
+def connection(text, instance, pin, bit):
+    """A bit of a pin's connection as the text writes it, escapes included."""
+    start, stop = pin_span(text, instance, pin)
+    items = text[start:stop].strip('{}').split(',')
+    return items[len(items) - 1 - bit].strip()
+
+
+# An escaped name ends at white space, so it keeps a space after it.
+def reconnect(text, instance, pin, bit, net):
+    start, stop = pin_span(text, instance, pin)
+    expression = text[start:stop]
+    items = expression.strip('{}').split(',')
+    item = items[len(items) - 1 - bit]
+    indent = item[:len(item) - len(item.lstrip())]
+    items[len(items) - 1 - bit] = indent + (net + ' ' if net.startswith('\\') else net)
+    written = '{' + ','.join(items) + '}' if expression.startswith('{') else items[0]
+    return text[:start] + written + text[stop:]
 
 
 def walk_chain(netlist, chain):
@@ -327,6 +410,8 @@ def main():
     fault = broken.add_mutually_exclusive_group(required=True)
     fault.add_argument('--chain', type=int, help='tie off this chain halfway along')
     fault.add_argument('--output', help='take away the driver of this output port bit')
+    fault.add_argument('--segment-first', type=int, metavar='CHAIN',
+                       help='move the top segment of this core chain ahead of its lane chain')
     arguments = parser.parse_args()
     return {'chains': chains_command, 'flavours': flavours_command, 'break': break_command}[arguments.command](arguments)
 
