@@ -174,14 +174,10 @@ check-top-selftest:
 	  [ $$status -ne 0 ] && grep -q '^FAIL  scan:lane_inputs: .*u_lane1/scan_in\[1\]' $(CHECK_TOP_WRONG).txt
 .PHONY: check-top check-top-selftest
 
-# pictures of the placed levels, for runs/
+# pictures of the placed levels, for runs/ (the top's, with its clock tree, is drawn by flow/backend_top.mk)
 runs/walker_lane_placed.png: $(BUILD)/walker_lane/place/8_repair.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_MACROS="$(walker_lane_MACROS)" FLOW_IN=$(BUILD)/walker_lane/place/8_repair.def \
 	  FLOW_OUT=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/walker_lane/place/picture.log 2>&1
-runs/fiber_walker_placed.png: $(BUILD)/fiber_walker/place/8_repair.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_MACROS="$(fiber_walker_MACROS)" FLOW_BLOCK_LEF=$(LANE_VIEWS)/walker_lane.lef \
-	  FLOW_IN=$(BUILD)/fiber_walker/place/8_repair.def FLOW_OUT=$@ openroad -no_splash -exit flow/picture.tcl \
-	  > $(BUILD)/fiber_walker/place/picture.log 2>&1
 pictures: runs/walker_lane_placed.png runs/fiber_walker_placed.png
 .PHONY: pictures
 

@@ -67,6 +67,17 @@ runs/fiber_walker_routed.png: $(TOP_FINAL)/fiber_walker.def flow/top/picture.tcl
 	FLOW_MACROS="$(fiber_walker_MACROS)" FLOW_BLOCK_LEF=$(TOP_LANE_VIEWS)/walker_lane.lef FLOW_IN=$< FLOW_OUT=$@ \
 	  $(PICTURE) flow/top/picture.tcl > $(TOP_FINAL)/picture.log 2>&1
 
+# The placed top is pictured after its clock tree stage, which adds the hold and clock buffers, with its
+# standard cells coloured by unit. The picture reads a DEF, because the drawing tools cannot read the database.
+TOP_PICTURE_DB = $(TOP)/cts/2_balance.odb
+TOP_PICTURE = $(TOP)/picture
+UNIT_PICTURE = $(or $(PYTHON_EXE),python3) scripts/unit_picture.py
+$(TOP_PICTURE)/fiber_walker.def: $(TOP_PICTURE_DB) flow/write_def.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$< FLOW_OUT=$@ $(LAYOUT) -log $(TOP_PICTURE)/write_def.log flow/write_def.tcl > /dev/null
+runs/fiber_walker_placed.png: $(TOP_PICTURE)/fiber_walker.def scripts/unit_picture.py $(TOP_LEFS)
+	$(UNIT_PICTURE) $(addprefix --lef ,$(TOP_LEFS)) $< $@ > $(TOP_PICTURE)/picture.log 2>&1
+
 # sign-off of the top, one whole run at a time on the machine
 signoff-top: $(TOP_HANDOFF)
 	$(SIGNOFF_RUN) signoff/fiber_walker.toml

@@ -41,7 +41,7 @@ Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps
 
 For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed top is pictured in ``fiber_walker_routed.png``, and the 1 GHz grade's routed top of run GT4 in ``fiber_walker_1g_routed.png``. The grade's runs are at 1.000 ns; GT1 is the partial sign-off of slack, electrical and clocks before its threshold swap, and its whole sign-off failed the frozen pins.
 
-The placed base lane and base top of the release run (run 1.0, the placed databases of its clean ``make signoff``) are pictured in ``walker_lane_placed.png`` and ``fiber_walker_placed.png`` (``make pictures``), and the routed lane in ``walker_lane_routed.png``.
+The placed base lane of the release run (run 1.0, the placed database of its clean ``make signoff``) is pictured in ``walker_lane_placed.png``, and the routed lane in ``walker_lane_routed.png``. ``fiber_walker_placed.png`` shows the base top of run 1.1 after its clock tree stage, with the standard cells coloured by unit (``make pictures``). Synthesis keeps the unit's name only on registers, clock gates and SRAMs, so every other logic cell and repair buffer is drawn in the unit of the nearest named cells that it feeds, or of those that feed it where it feeds none, as at a lane pin or an output port. The buffer trees of the resets and the scan enable are drawn with the other cells, and tap cells are left out.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_scan_enable: top_scan_enable.rst
