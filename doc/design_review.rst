@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, in independent passes that had no part in writing it and that worked concrete cases through it. Every fault that was shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan, with nothing run. L1 was found in the top's sign-off run. U1 to U6 come from an independent review of union mode before its RTL was written, which worked cases through the specification, the plan and the reference model, and from the union test cases written after it. G1 to G5 come from an independent review of the plan of the 1 GHz grade and its two limits files, against the requirements and the figures of release 1.0. Where a covering test is not yet in place, the row says so.
+The plan was reviewed against the requirements before design work began, in independent passes that had no part in writing it and that worked concrete cases through it. Every fault that was shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan, with nothing run. L1 was found in the top's sign-off run. U1 to U6 come from an independent review of union mode before its RTL was written, which worked cases through the specification, the plan and the reference model, and from the union test cases written after it. G1 to G5 come from an independent review of the plan of the 1 GHz grade and its two limits files, against the requirements and the figures of release 1.0. H1 to H5 come from an independent review of the plan of the hold-buffer and power recovery of release 1.2, against the requirements and the records of release 1.1. Where a covering test is not yet in place, the row says so.
 
 Findings
 --------
@@ -155,3 +155,28 @@ Findings
      - medium
      - The plan sets the area limit and the rule that no jump of two or more entries costs a counted cycle, and leaves the structure to the design. The loop met its budget at 1.000 ns by threshold and size alone, with its structure unchanged, so every step still takes one counted cycle whatever its jump.
      - The lane's throughput runs (``bench_lane_steps_per_cycle`` of ``walker_lane_1g``, 1.0) and the utilization script on the grade's lane (50.28%, at most 54%).
+   * - H1
+     - One lane clock pin clocks the lane's launching and capturing port registers alike. Delaying it by some 15 to 19 ps to drop the buffers on the lane outputs into the top's registers costs that much setup on the tightest lane-pin path (``tuple_valid`` into the merge's entry clock gate, +84.3 ps at 850 MHz), that much hold on every path into the lane, and moves the flat budgets' reference by about 0.72 of it, which spends the flat hold margins of +10.7 to +14.1 ps. The final top has no clock tree stage of its own.
+     - high
+     - The step is dropped. The lane clock pins keep their arrival, and the lane-output group is traced and counted only (``scripts/hold_count.tcl``, groups ``lane_outputs``).
+     - The count per group of every top (``make hold-count``): 1,172 buffers in the base top of release 1.1, 0 in the base top of run R2 after its clock tree stage (record "Hold-buffer and power recovery"). The flat figures at SS and FF of release 1.2 (``make handoff-figures``) are not yet run.
+   * - H2
+     - At FF an SLVT ``SDFHx1`` launching into a neighbour's scan input on the same leaf keeps about 12 ps of hold slack with the early derate and 8 ps of uncertainty, under the 15 ps margin of the hold repair, so a threshold recovery after that repair would leave its buffers in.
+     - medium
+     - Release 1.1 was counted first. The zero-skew shift slack at FF is 22.6 ps for an RVT ``SDFHx1``, 15.8 ps for an LVT one (13.7 ps into an SLVT capture) and 9.9 ps for an SLVT one (11.9 ps with 1.44 fF of wire, against the review's 12.8 ps), so the clock tree stage turns every LVT and SLVT flop that launches into a scan input to RVT before the hold repair, where 30 ps of setup slack at its data input and output allow it (``flow/cts.tcl``). The threshold recovery after the repair moves logic cells only, and the hold buffers that it leaves with 35 ps of slack come out.
+     - The count of release 1.1 and of each later run, scan flops by threshold and drive and the scan group (``make hold-count``, ``make hold-count-cts``): in run R2, 83, 81 and 87 flops of the three lanes and 71 and 110 of the base and 1 GHz tops turned RVT, and the scan group after the clock tree stage fell from 1,404 to 7 in the base lane and from 2,791 to 19 in the base top.
+   * - H3
+     - The base top's ``clk_cfg`` registers sit at about 150 ps at SS and at about 365 ps once balanced with ``clk_core``. The integration notes have the chip deliver each clock against the view's insertion delay, so a chip built on release 1.0's views would see the ``cfg_`` outputs about 210 ps later.
+     - medium
+     - The integration notes give the balancing of ``clk_cfg`` in both 850 MHz revisions as a change of release 1.2, with the insertion delay per clock before and after.
+     - The hand-off views' insertion delays (``make handoff-figures``) and each hand-off SDC read alone (``make handoff-check``) in release 1.2, not yet run. In run R2 the balance took ``clk_cfg``'s mean arrival at SS from 123.9 to 391.2 ps with 11 buffers, against 389.4 ps for ``clk_core``.
+   * - H4
+     - The group of core registers into the cache banks' inputs holds 1,796 buffers in the base top and 730 in the 1 GHz top, with the same 50 ps SRAM hold, and the fall was not traced. Keeping the whole group as the SRAM's own hold leaves about 1,000 buffers per 850 MHz top outside the recovery.
+     - medium
+     - The count traces the group. In release 1.1, 1,086 of the base top's 1,796 are explained by skew and 710 by the SRAM's own hold. The cause is on the capture side: the clock tree stage gave each bank a leaf-sized buffer beside the nearest leaf reached through buffers alone, and with the fill registers behind their clock gate that leaf stood up to 78 um from the bank, so the bank's clock came some 90 ps after the registers that write it. The buffer now stands at the bank's clock pin and is the tree's largest (``flow/cts.tcl``). Of three trials on one stitched base top, a leaf-sized buffer at the pin left 1,372 buffers in the group, a tap one level higher in the tree 1,313 and the largest buffer at the pin 1,099, against 1,975 with the old buffer.
+     - The count per group with its trace of the bank inputs, in release 1.1 and in each run (``make hold-count``, ``make hold-count-cts``): in run R2 the base top holds 1,110 in the group after its clock tree stage, 817 of them explained by the SRAM's own hold and 293 by skew. The skew that stays gives the bank address paths their setup (bank 1's ``addr_in`` at +17.5 ps in trial A) and was kept.
+   * - H5
+     - The plan gave the scan group at 5,829 of the base top's 12,676 buffers (46%) and 5,996 of the 1 GHz top's 9,626, with no count per group in the lanes.
+     - low
+     - The plan gives the counts per level, and the lanes' baseline is the count of release 1.1: 1,578 of 2,915 in the base lane, 1,597 of 2,819 in the final lane and 1,838 of 3,325 in the 1 GHz lane.
+     - The count of release 1.1 (``make hold-count`` with ``COUNT_BUILD`` on its build), in the record "Hold-buffer and power recovery".

@@ -141,7 +141,7 @@ Lane signals and clocks use M2 to M5, and the top's M2 to M7. The lane's abstrac
 Scan
 ----
 
-After the power grid every flop (``DFFHQNx1`` to ``x3``) is swapped for the scan flop of the same drive and threshold (``SDFHx1`` to ``x3``), with SE on ``scan_en``. Both have only an inverted output, which feeds the next flop's scan input, so a chain inverts its data when it holds an odd number of flops. The chains are stitched by location on the placed and repaired database, before the clock tree (``flow/stitch.tcl``, and ``flow/top/stitch.tcl`` at the top). The lane has four chains, and the top eighteen: sixteen on ``clk_core``, one on ``clk_cfg`` and one on ``clk_noc``. A core chain keeps the connection of the RTL from its ``scan_in`` port into one lane chain, and its top segment follows the lane's ``scan_out`` and ends on a buffer that drives the top's ``scan_out`` port. Every lane input is then connected as in the RTL, so equivalence proves it. The scan swap keeps each flop in its group, so the NoC stage flops stay in their fences. No chain mixes clocks or ends on a synchronizer's first stage. The project's own gate-level shift simulation (``make scan-shift``, with ``make scan-selftest`` on broken copies) drives every chain of the routed netlists at both levels, and ``make xcheck`` holds the control outputs to known values after reset in a four-state simulation from X. Their results are in the run record "Scan shift and reset X check on the final netlists".
+After the power grid every flop (``DFFHQNx1`` to ``x3``) is swapped for the scan flop of the same drive and threshold (``SDFHx1`` to ``x3``), with SE on ``scan_en``. Both have only an inverted output, which feeds the next flop's scan input, so a chain inverts its data when it holds an odd number of flops. The chains are stitched on the placed and repaired database, before the clock tree (``flow/stitch.tcl``, and ``flow/top/stitch.tcl`` at the top), in clock tree order (``flow/scan_order.tcl``): the flops of one clock gate follow each other in a serpentine, gates take their turn from west to east, and each domain's order is cut into chain segments of equal count, each turned so that its ends lie nearest the pins that it joins. Once the tree stands, the clock tree stage puts the flops of each leaf buffer next to each other within every run of one gate, so a shift path changes branch only where its segment must. Between flops of one leaf an RVT flop keeps about 22 ps of hold slack at FF, against the 15 ps margin of the hold repair, so LVT and SLVT flops that launch into a scan input are turned RVT before that repair where their setup allows. Release 1.1 ordered the chains by location alone, in columns, and held 5,829 hold buffers on the base top's scan inputs, the clock tree order 184 (run R2 of the record "Hold-buffer and power recovery"). The lane has four chains, and the top eighteen: sixteen on ``clk_core``, one on ``clk_cfg`` and one on ``clk_noc``. A core chain keeps the connection of the RTL from its ``scan_in`` port into one lane chain, and its top segment follows the lane's ``scan_out`` and ends on a buffer that drives the top's ``scan_out`` port. Every lane input is then connected as in the RTL, so equivalence proves it. The scan swap keeps each flop in its group, so the NoC stage flops stay in their fences. No chain mixes clocks or ends on a synchronizer's first stage. The project's own gate-level shift simulation (``make scan-shift``, with ``make scan-selftest`` on broken copies) drives every chain of the routed netlists at both levels, and ``make xcheck`` holds the control outputs to known values after reset in a four-state simulation from X. Their results are in the run record "Scan shift and reset X check on the final netlists".
 
 Checks
 ------

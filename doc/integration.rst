@@ -40,6 +40,11 @@ The grade is the final revision's function, union mode included, with ``clk_core
 
 What is the same as the final revision: the lane's RTL, the top's RTL but for the read port's data registers, which the grade clocks on every cycle instead of through a clock gate enabled by ``mem_rvalid`` (``eco/grade_1g``, no output changes), the ports, formats, registers, resets, latencies and throughput of the interface document, the scan chains and their order, the outside delays at the block's ports in ps (470 ps for ``task_`` and ``tuple_``, 650 ps for ``mem_``, 1,060 ps for ``cfg_``, 550 ps for ``noc_``), uncertainties, derates, corners and the grid. What differs: every layout is placed and routed anew, so every view differs in content; the block's SDC gives the grade's periods; the lane's SDC gives its own port budgets at 1 GHz (the floorplan document, "Lane port budgets at 1 GHz"); the block's ``clk_cfg`` tree is delayed at its root so that it reaches its registers at about the mean arrival of ``clk_core``'s, some 240 ps later than in release 1.0, and the grade's views and SDC carry that arrival; and the power at the grade's period is higher (README's targets table). A chip that uses the grade must time the block's ports against the grade's own views.
 
+Release 1.2
+-----------
+
+Release 1.2 lays out both revisions and the grade again, with the same RTL, ports, pins, outlines, macro places, power grids, scan chains, chain lengths and chain order, so that fewer hold buffers are needed (run record "Hold-buffer and power recovery"). Every view differs in content. One change reaches the ports: in the 850 MHz blocks of both revisions, ``clk_cfg``'s tree is now delayed at its root until its registers see about the mean arrival of ``clk_core``'s, as in the grade. The latest ``clk_cfg`` arrival at the registers was 172.5 ps at SS and 95.2 ps at FF in the views of releases 1.0 and 1.1, and is about 390 ps at SS in release 1.2 (the layout's own figure, 391.2 ps mean against 389.4 ps for ``clk_core``). The hand-off figures of release 1.2 give the figure of each view. A chip built on the views of release 1.0 or 1.1 must therefore be timed again on release 1.2's, because the ``cfg_`` ports' clock-to-output and setup move by about that much.
+
 Clocks
 ------
 

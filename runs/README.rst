@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at one level, with the RTL of its time. Runs F and FT are of the final revision, and C, T and T2 of the base revision. The release run rebuilt and signed off all four configurations of release 1.0 in one clean ``make signoff``. The grade's runs GL and GT1 to GT4 are of the 1 GHz grade, in the working build, and the release run of 1.1 rebuilt and signed off all six configurations in one clean ``make signoff`` (its released rows equal those of release 1.0). Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
+Each row is one run of the flow at one level, with the RTL of its time. Runs F and FT are of the final revision, and C, T and T2 of the base revision. The release run rebuilt and signed off all four configurations of release 1.0 in one clean ``make signoff``. The grade's runs GL and GT1 to GT4 are of the 1 GHz grade, in the working build, and the release run of 1.1 rebuilt and signed off all six configurations in one clean ``make signoff`` (its released rows equal those of release 1.0). The rows of run R2 are the layout tool's figures on the finish stage's parasitics of the working build before release 1.2's run, not the sign-off's. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
 
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps  Overflow  DRC  Area um2
@@ -37,11 +37,17 @@ Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps
 `grade_1g`_ (GT4, top)         top    sign-off       +9.6    0           +14.6    0         0    59,494
 `release_1_1`_ (1 GHz lane)    lane   sign-off       +57.7   0           +11.8    0         0    7,363
 `release_1_1`_ (1 GHz top)     top    sign-off       +9.6    0           +14.6    0         0    59,494
+`recovery_1_2`_ (R2, lane)     lane   final files    +43.5   0           +15.3    --        0    7,182
+`recovery_1_2`_ (R2, top)      top    final files    +83.8   0           +17.0    --        0    59,137
+`recovery_1_2`_ (R2, lane F)   lane   final files    +22.2   0           +14.8    --        0    7,239
+`recovery_1_2`_ (R2, top F)    top    final files    +83.8   0           +16.9    --        0    59,142
+`recovery_1_2`_ (R2, lane 1G)  lane   final files    +29.6   0           +10.1    --        0    7,247
+`recovery_1_2`_ (R2, top 1G)   top    final files    +5.2    0           +15.6    --        0    59,037
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 
 For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed top is pictured in ``fiber_walker_routed.png``, and the 1 GHz grade's routed top of run GT4 in ``fiber_walker_1g_routed.png``. The grade's runs are at 1.000 ns; GT1 is the partial sign-off of slack, electrical and clocks before its threshold swap, and its whole sign-off failed the frozen pins.
 
-The placed base lane of the release run (run 1.0, the placed database of its clean ``make signoff``) is pictured in ``walker_lane_placed.png``, and the routed lane in ``walker_lane_routed.png``. ``fiber_walker_placed.png`` shows the base top of run 1.1 after its clock tree stage, with the standard cells coloured by unit (``make pictures``). Synthesis keeps the unit's name only on registers, clock gates and SRAMs, so every other logic cell and repair buffer is drawn in the unit of the nearest named cells that it feeds, or of those that feed it where it feeds none, as at a lane pin or an output port. The buffer trees of the resets and the scan enable are drawn with the other cells, and tap cells are left out.
+The placed base lane of the release run (run 1.0, the placed database of its clean ``make signoff``) is pictured in ``walker_lane_placed.png``, and the routed lane in ``walker_lane_routed.png``. ``fiber_walker_placed.png`` shows the base top of run R2 (``recovery_1_2``) after its clock tree stage, with the standard cells coloured by unit (``make pictures``). Synthesis keeps the unit's name only on registers, clock gates and SRAMs, so every other logic cell and repair buffer is drawn in the unit of the nearest named cells that it feeds, or of those that feed it where it feeds none, as at a lane pin or an output port. The buffer trees of the resets and the scan enable are drawn with the other cells, and tap cells are left out.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_scan_enable: top_scan_enable.rst
@@ -59,6 +65,7 @@ The placed base lane of the release run (run 1.0, the placed database of its cle
 .. _release_run: release_run.rst
 .. _grade_1g: grade_1g.rst
 .. _release_1_1: release_1_1.rst
+.. _recovery_1_2: recovery_1_2.rst
 
 .. _top_second_route: top_second_route.rst
 .. _top_third_route: top_third_route.rst
