@@ -81,3 +81,13 @@ hold-count-selftest: $(call count_inputs,walker_lane) scripts/hold_count.tcl
 	test ! -e $(COUNT_SELFTEST)/missing_spef.txt
 	test ! -e $(COUNT_SELFTEST)/lane_as_top.txt
 .PHONY: hold-count hold-count-cts hold-count-selftest
+
+# Clock power of the read port's data registers in the sign-off's workload run, behind their clock gate in the
+# final top and on the free clock in the 1 GHz top, read once both sign-offs have run.
+CLOCK_COST_REGISTERS = u_cache\.u_refill\.fill_data\[
+clock-cost:
+	for configuration in fiber_walker_final fiber_walker_1g ; do \
+	  python3 scripts/clock_cost.py $(BUILD)/$$configuration/final/fiber_walker.v \
+	    $(BUILD)/signoff/$$configuration/power/instances.tsv '$(CLOCK_COST_REGISTERS)' || exit 1 ; \
+	done
+.PHONY: clock-cost

@@ -125,6 +125,11 @@ Groups that stay
 - ``clk_cfg`` into ``clk_core`` (67 at the base top, 0 after the clock tree stage): added by the ECO stage's 15 ps pad on extracted wires, within the 10 ps tolerance of the balance.
 - Other paths (806 at the base top): NoC input ports 356 and ``cfg_`` input ports 207, both under the same zero minimum outside delay, core registers 124, ``clk_core`` into ``clk_cfg`` 67 and core outputs 52.
 
+Clock cost of the grade's read-port registers
+----------------------------------------------
+
+The 1 GHz top's one RTL change moves the read port's 256 data registers (``u_cache.u_refill.fill_data``) off their clock gate. ``scripts/clock_cost.py`` (``make clock-cost``) reads the sign-off's power per instance in the workload run and adds the registers' internal power to the share of every clock buffer and gate above them that their number among its clocked sinks gives. On release 1.1's sign-offs (run 1.1) the registers cost 0.178 mW of clock power in the final top at 850 MHz (0.118 mW in the registers, 0.061 mW of the tree above them), about 0.21 mW scaled to 1 GHz, and 0.531 mW in the 1 GHz top (0.327 mW and 0.205 mW), so the free clock costs about 0.32 mW, 0.18% of the grade's 180.5 mW. The script stops on a pattern that matches no register (``FAIL  no register of fiber_walker matches``). Release 1.2's figure comes from its own sign-offs.
+
 Not run here
 ------------
 
