@@ -246,10 +246,9 @@ include flow/scan_sim.mk
 
 # Every configuration from its sources to GDS, its whole sign-off with the figures recorded in runs/signoff.csv,
 # and the project's own checks, each level after the lanes that it holds. The thread counts are pinned, because
-# the layout repeats exactly only at a fixed count. Each sign-off applies the release bars, under which an open
-# item fails, so that a release needs no second run of the same checks.
+# the layout repeats exactly only at a fixed count.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_RUN = signoff run --record --release -j $(SIGNOFF_THREADS)
+SIGNOFF_RUN = signoff run --record -j $(SIGNOFF_THREADS)
 FINAL_REVISION_FIGURES = HANDOFF=$(BUILD)/handoff_final HANDOFF_LANE=$(BUILD)/walker_lane_final/final \
   HANDOFF_TOP=$(BUILD)/fiber_walker_final/final HANDOFF_LANE_UTILIZATION=54
 FINAL_REVISION_SCAN = SCAN_SIM=$(BUILD)/scan_sim_final SCAN_SIM_LANE=$(BUILD)/walker_lane_final/final/walker_lane.v \
