@@ -43,6 +43,12 @@ Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps
 `recovery_1_2`_ (R2, top F)    top    final files    +83.8   0           +16.9    --        0    59,142
 `recovery_1_2`_ (R2, lane 1G)  lane   final files    +29.6   0           +10.1    --        0    7,247
 `recovery_1_2`_ (R2, top 1G)   top    final files    +5.2    0           +15.6    --        0    59,037
+`release_1_2`_ (base lane)     lane   sign-off       +53.9   0           +15.7    --        --   --
+`release_1_2`_ (base top)      top    sign-off       +74.8   0           +16.1    --        --   --
+`release_1_2`_ (final lane)    lane   sign-off       +33.2   0           +13.6    --        --   --
+`release_1_2`_ (final top)     top    sign-off       +71.7   0           +16.0    --        --   --
+`release_1_2`_ (1 GHz lane)    lane   sign-off       +40.8   0           +11.5    --        --   --
+`release_1_2`_ (1 GHz top)     top    sign-off       -2.3    -7.4        --       --        --   --
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 
 For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed top is pictured in ``fiber_walker_routed.png``, and the 1 GHz grade's routed top of run GT4 in ``fiber_walker_1g_routed.png``. The grade's runs are at 1.000 ns; GT1 is the partial sign-off of slack, electrical and clocks before its threshold swap, and its whole sign-off failed the frozen pins.
@@ -66,6 +72,7 @@ The placed base lane of the release run (run 1.0, the placed database of its cle
 .. _grade_1g: grade_1g.rst
 .. _release_1_1: release_1_1.rst
 .. _recovery_1_2: recovery_1_2.rst
+.. _release_1_2: release_1_2.rst
 
 .. _top_second_route: top_second_route.rst
 .. _top_third_route: top_third_route.rst
