@@ -1,5 +1,5 @@
 # Last stage of the 1 GHz grade's top on its routed database, after its ECO stage: constant outputs, then a
-# threshold swap. On each path that ends short of the setup margin on extracted wires, RVT cells outside the
+# threshold swap. On each path that ends short of its setup margin on extracted wires, RVT cells outside the
 # clock tree become their LVT twins, one at a time from the path's start, as long as the hold slack of every
 # path through the cell stays above the hold floor at the fast corner. A twin has the same footprint and pins,
 # so the wiring stays as it is. The grade's input ports carry the hold buffers that the port budgets' zero
@@ -16,6 +16,13 @@ set block [ord::get_db_block]
 # margins in ps
 set setup_margin 5.0
 set hold_floor 10.0
+# A path from an input port counts from the port budget's reference register, which the constraints pick as the
+# register clocked nearest the mean arrival. This session holds the slow and the fast corner at once and picks
+# one register for both, while sign-off times one corner at a time and picks its own: in release 1.2's run of
+# commit 546a3e0, sign-off's reference for the core clock's inputs was clocked 8.4 ps later at SS than this
+# stage's, and mem_rdata[16] into its fill data register read +5.4 ps here and -2.3 ps there. Paths from input
+# ports therefore end this stage with 10 ps more.
+set port_margin [expr {$setup_margin + 10.0}]
 
 # Constant outputs first. A buffer that drives an output port from a tie cell carries no transition in the
 # timer, so no repair sees the slew of its wire, and placement may leave it across the die from its pin: the
@@ -133,12 +140,18 @@ proc swap_hold_slack {inst} {
 set swapped {}
 set tried [dict create]
 set log [open $reports.swaps.txt w]
-foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $port_margin -group_path_count 5000 -endpoint_path_count 1] {
   set endpoint [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
-  puts $log [format "endpoint %s setup %.1f" $endpoint $slack]
+  if {[get_property [get_property $path startpoint] is_port]} {
+    set margin $port_margin
+  } else {
+    set margin $setup_margin
+  }
+  if {$slack >= $margin} continue
+  puts $log [format "endpoint %s setup %.1f, margin %.1f" $endpoint $slack $margin]
   foreach point [get_property $path points] {
-    if {$slack >= $setup_margin} break
+    if {$slack >= $margin} break
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
     set inst [$block findInst [get_full_name [$pin instance]]]
