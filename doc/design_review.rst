@@ -159,7 +159,7 @@ Findings
      - One lane clock pin clocks the lane's launching and capturing port registers alike. Delaying it by some 15 to 19 ps to drop the buffers on the lane outputs into the top's registers costs that much setup on the tightest lane-pin path (``tuple_valid`` into the merge's entry clock gate, +84.3 ps at 850 MHz), that much hold on every path into the lane, and moves the flat budgets' reference by about 0.72 of it, which spends the flat hold margins of +10.7 to +14.1 ps. The final top has no clock tree stage of its own.
      - high
      - The step is dropped. The lane clock pins keep their arrival, and the lane-output group is traced and counted only (``scripts/hold_count.tcl``, groups ``lane_outputs``).
-     - The count per group of every top (``make hold-count``): 1,172 buffers in the base top of release 1.1, 0 in the base top of run R2 after its clock tree stage (record "Hold-buffer and power recovery"). The flat figures at SS and FF of release 1.2 (``make handoff-figures``) are not yet run.
+     - The count per group of every top (``make hold-count``): 1,172 buffers in the base top of release 1.1, 0 in the base top of run R2 after its clock tree stage (record "Hold-buffer and power recovery"). In the release run of 1.2 (commit 5124ef1) the base top holds 425 such buffers once routed (1,172 in release 1.1), and the flat figures (``make handoff-figures``) keep their margins with the lane clock pins unchanged: setup at SS +48.8 ps, hold at SS +45.5 ps and at FF +16.8 ps, through a lane pin +144.5, +102.7 and +39.2 ps (run record "Release run of 1.2").
    * - H2
      - At FF an SLVT ``SDFHx1`` launching into a neighbour's scan input on the same leaf keeps about 12 ps of hold slack with the early derate and 8 ps of uncertainty, under the 15 ps margin of the hold repair, so a threshold recovery after that repair would leave its buffers in.
      - medium
@@ -169,7 +169,7 @@ Findings
      - The base top's ``clk_cfg`` registers sit at about 150 ps at SS and at about 365 ps once balanced with ``clk_core``. The integration notes have the chip deliver each clock against the view's insertion delay, so a chip built on release 1.0's views would see the ``cfg_`` outputs about 210 ps later.
      - medium
      - The integration notes give the balancing of ``clk_cfg`` in both 850 MHz revisions as a change of release 1.2, with the insertion delay per clock before and after.
-     - The hand-off views' insertion delays (``make handoff-figures``) and each hand-off SDC read alone (``make handoff-check``) in release 1.2, not yet run. In run R2 the balance took ``clk_cfg``'s mean arrival at SS from 123.9 to 391.2 ps with 11 buffers, against 389.4 ps for ``clk_core``.
+     - The hand-off views' insertion delays (``make handoff-figures``) and each hand-off SDC read alone (``make handoff-check``) in the release run of 1.2 (commit 5124ef1): ``clk_cfg``'s latest arrival at the base top's registers is 415.0 ps at SS and 237.1 ps at FF (mean 388.2 and 221.6 ps) against 172.5 and 95.2 ps in releases 1.0 and 1.1, and every hand-off SDC of the six configurations reads alone (run record "Release run of 1.2", section "Insertion delay per clock"); the integration notes give the change. In run R2 the balance took ``clk_cfg``'s mean arrival at SS from 123.9 to 391.2 ps with 11 buffers, against 389.4 ps for ``clk_core``.
    * - H4
      - The group of core registers into the cache banks' inputs holds 1,796 buffers in the base top and 730 in the 1 GHz top, with the same 50 ps SRAM hold, and the fall was not traced. Keeping the whole group as the SRAM's own hold leaves about 1,000 buffers per 850 MHz top outside the recovery.
      - medium

@@ -43,7 +43,7 @@ What is the same as the final revision: the lane's RTL, the top's RTL but for th
 Release 1.2
 -----------
 
-Release 1.2 lays out both revisions and the grade again, with the same RTL, ports, pins, outlines, macro places, power grids, scan chains, chain lengths and chain order, so that fewer hold buffers are needed (run record "Hold-buffer and power recovery"). Every view differs in content. One change reaches the ports: in the 850 MHz blocks of both revisions, ``clk_cfg``'s tree is now delayed at its root until its registers see about the mean arrival of ``clk_core``'s, as in the grade. The latest ``clk_cfg`` arrival at the registers was 172.5 ps at SS and 95.2 ps at FF in the views of releases 1.0 and 1.1, and is about 390 ps at SS in release 1.2 (the layout's own figure, 391.2 ps mean against 389.4 ps for ``clk_core``). The hand-off figures of release 1.2 give the figure of each view. A chip built on the views of release 1.0 or 1.1 must therefore be timed again on release 1.2's, because the ``cfg_`` ports' clock-to-output and setup move by about that much.
+Release 1.2 lays out both revisions and the grade again, with the same RTL, ports, pins, outlines, macro places, power grids, scan chains, chain lengths and chain order, so that fewer hold buffers are needed (run record "Hold-buffer and power recovery"). Every view differs in content. One change reaches the ports: in the 850 MHz blocks of both revisions, ``clk_cfg``'s tree is now delayed at its root until its registers see about the mean arrival of ``clk_core``'s, as in the grade. The latest ``clk_cfg`` arrival at the registers was 172.5 ps at SS and 95.2 ps at FF in the views of releases 1.0 and 1.1. In release 1.2 it is 415.0 ps at SS and 237.1 ps at FF in both revisions, with a mean of 388.2 and 221.6 ps (388.3 and 221.6 ps in the final revision) against ``clk_core``'s 368.6 and 215.2 ps (372.4 and 217.3 ps); the 1 GHz grade's top, balanced in the same way since release 1.1, gives 376.4 and 221.2 ps latest (run record "Release run of 1.2", section "Insertion delay per clock", from the hand-off figures of that run). A chip built on the views of release 1.0 or 1.1 must therefore be timed again on release 1.2's, because the ``cfg_`` ports' clock-to-output and setup move by about that much.
 
 Clocks
 ------

@@ -77,6 +77,8 @@ What the runs gave
 
 Every group met its budget without a change of the lane's structure (run record "The 1 GHz grade"). The lane, synthesized and placed with repair at 1.000 ns, read +19.4 ps at placement, with the loop at +51.6 ps and the worst path on the sequencer's writes into the position stack; its sign-off read +57.7 ps at SS (run GL), at 12.9% SLVT cells and 50.28% utilization. The register interface into the core needs no hold buffers for skew once ``clk_cfg`` is balanced, and the top's flat setup at SS is +12.3 ps with +148.9 ps through the lane pins (run GT4). The top needed one RTL change, where the enable of the read port's data clock gate could not hold its setup (``eco/grade_1g/README.rst``), a last stage that gives constant outputs tie cells of their own and turns eight RVT hold buffers on ``mem_rdata`` paths to LVT, and its pins from the top's pin file. The ``mem_rdata`` fill registers stand within 54.2 um of their pins (median 12.0 um, Manhattan, in GT4's final DEF).
 
+In release 1.2 the swap stage gives paths from input ports 15 ps of setup margin and the other paths 5 ps. The stage picks the port budgets' reference register with both corners loaded, while the sign-off picks it one corner at a time, and in the first release run of 1.2 the sign-off's reference at SS was clocked 8.4 ps later, so that ``mem_rdata[16]`` read +5.4 ps in the stage and -2.3 ps in the sign-off. With the wider margin the stage turns 52 hold buffers on ``mem_rdata`` and ``mem_rid`` paths to LVT, and the top's setup at SS is +8.5 ps (run record "Release run of 1.2").
+
 Clock tree plan of the top
 --------------------------
 

@@ -128,9 +128,9 @@ Groups that stay
 Clock cost of the grade's read-port registers
 ----------------------------------------------
 
-The 1 GHz top's one RTL change moves the read port's 256 data registers (``u_cache.u_refill.fill_data``) off their clock gate. ``scripts/clock_cost.py`` (``make clock-cost``) reads the sign-off's power per instance in the workload run and adds the registers' internal power to the share of every clock buffer and gate above them that their number among its clocked sinks gives. On release 1.1's sign-offs (run 1.1) the registers cost 0.178 mW of clock power in the final top at 850 MHz (0.118 mW in the registers, 0.061 mW of the tree above them), about 0.21 mW scaled to 1 GHz, and 0.531 mW in the 1 GHz top (0.327 mW and 0.205 mW), so the free clock costs about 0.32 mW, 0.18% of the grade's 180.5 mW. The script stops on a pattern that matches no register (``FAIL  no register of fiber_walker matches``). Release 1.2's figure comes from its own sign-offs.
+The 1 GHz top's one RTL change moves the read port's 256 data registers (``u_cache.u_refill.fill_data``) off their clock gate. ``scripts/clock_cost.py`` (``make clock-cost``) reads the sign-off's power per instance in the workload run and adds the registers' internal power to the share of every clock buffer and gate above them that their number among its clocked sinks gives. On release 1.1's sign-offs (run 1.1) the registers cost 0.178 mW of clock power in the final top at 850 MHz (0.118 mW in the registers, 0.061 mW of the tree above them), about 0.21 mW scaled to 1 GHz, and 0.531 mW in the 1 GHz top (0.327 mW and 0.205 mW), so the free clock costs about 0.32 mW, 0.18% of the grade's 180.5 mW. The script stops on a pattern that matches no register (``FAIL  no register of fiber_walker matches``). On release 1.2's sign-offs (commit 5124ef1) the figures are 0.185 mW in the final top and 0.525 mW in the 1 GHz top, about 0.31 mW at equal frequency (record "Release run of 1.2").
 
 Not run here
 ------------
 
-The sign-off, the flat figures with the crossing figures, the insertion delay per clock, the port skew, the static drop, the SLVT share, the lane's utilization and the power in the workload run of these layouts come from the release run of 1.2, not from R2. R2's figures are the layout tool's. The working build was not built again after commit ad98d7f folded the top's clock-port walk into ``flow/scan_order.tcl``, which changes no layout by intent; the release run shows whether its DEFs equal R2's.
+The sign-off, the flat figures with the crossing figures, the insertion delay per clock, the port skew, the static drop, the SLVT share, the lane's utilization and the power in the workload run of these layouts come from the release run of 1.2, not from R2. R2's figures are the layout tool's. The working build was not built again after commit ad98d7f folded the top's clock-port walk into ``flow/scan_order.tcl``, which changes no layout by intent. The release run of 1.2 (commit 5124ef1, record "Release run of 1.2") gave every count of R2 again, in every group and configuration, with the same placed cells, areas and leakage. Its 1 GHz top differs from R2's in the swap stage alone, which turns 52 hold buffers on input paths to LVT instead of 10 and adds no cell.
