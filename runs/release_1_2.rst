@@ -29,6 +29,38 @@ The layout was built again from commit 546a3e0 in a working build (equal, byte f
 
 Commit 5124ef1 gives paths from input ports a setup margin of 15 ps in the swap stage (``flow/top/swap.tcl``), 10 ps above the 5 ps of the other paths. On the rebuilt layout the stage turned 52 RVT cells, all of them hold buffers, to LVT on 41 endpoints (against 10 on 10 before): 40 fill data registers behind ``mem_rdata`` and the refill's ID register behind ``mem_rid[0]``. It read +15.4 ps of setup with its hold unchanged at +15.6 ps. The sign-off's timing group on that layout read +8.5 ps of setup at SS and +14.2 ps of hold at FF, the hold as before. The other five configurations do not run this stage, and their layouts are unchanged.
 
+The same path stays the top's worst into ``clk_core`` in the release run's sign-off (``timing/func/SS/setup.rpt``, the clock tree buffers left out of this excerpt); its first hold buffer is now LVT::
+
+    Startpoint: mem_rdata[16] (input port clocked by clk_core)
+    Endpoint: u_cache.u_refill.fill_data[16]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk_core)
+    Path Group: clk_core
+    Fanout       Cap      Slew     Delay      Time   Description
+                                  0.0000    0.0000   clock clk_core (rise edge)
+         1   11.2361    0.0514    0.0252    0.0252 ^ clk_core (in)
+         5    2.9677    0.0485    0.0428    0.3914 ^ u_registers.g_base[16].g_byte[0].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                        0.0485    0.0002    0.3916 ^ u_registers.g_base[16].low0_q[3]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.6500    1.0416 v input external delay
+         1   15.1354    0.0544    0.0296    1.0712 v mem_rdata[16] (in)
+         1    0.5910    0.0115    0.0332    1.1044 v hold11961/Y (BUFx2_ASAP7_75t_L)
+         1    0.6460    0.0109    0.0287    1.1331 v hold11962/Y (BUFx2_ASAP7_75t_R)
+         1    0.6013    0.0107    0.0284    1.1615 v hold11963/Y (BUFx2_ASAP7_75t_R)
+         1    0.5271    0.0149    0.0390    1.2004 v hold11964/Y (BUFx4_ASAP7_75t_R)
+         1    0.7050    0.0112    0.0302    1.2306 v port_buffer_53/Y (BUFx2_ASAP7_75t_R)
+         1    0.6687    0.0152    0.0394    1.2701 v hold14315/Y (BUFx4_ASAP7_75t_R)
+                        0.0152    0.0001    1.2701 v u_cache.u_refill.fill_data[16]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                            1.2701   data arrival time
+                                  1.0000    1.0000   clock clk_core (rise edge)
+         1   10.7040    0.0498    0.0217    1.0217 ^ clk_core (in)
+                        0.0250    0.0016    1.3341 ^ u_cache.u_refill.fill_data[16]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -0.0350    1.2991   clock uncertainty
+                                  0.0000    1.2991   clock reconvergence pessimism
+                                 -0.0205    1.2786   library setup time
+                                            1.2786   data required time
+                                            1.2786   data required time
+                                           -1.2701   data arrival time
+                                            0.0085   slack (MET)
+
 Verdicts
 --------
 
