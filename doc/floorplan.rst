@@ -60,10 +60,10 @@ Every macro stands flush with a core edge, with its pin side turned to the logic
 ==============================================  =====  ====================
 Pins                                            Edge   Range along the edge
 ==============================================  =====  ====================
-``task_*``                                      south  2 to 38
-``ctl_*``, ``clk_core``, ``rst_n``, ``scan_*``  south  38 to 53
-``tuple_*``                                     south  53 to 89
-``seg_*``                                       north  2 to 89
+``task_*``                                      south  25.3 to 41.7
+``ctl_*``, ``clk_core``, ``rst_n``, ``scan_*``  south  41.8 to 57.6
+``tuple_*``                                     south  59.9 to 81.9
+``seg_*``                                       north  16.6 to 82.0
 ==============================================  =====  ====================
 
 Signal pins are on M5, where the top's router reaches them from the bands. Each pin stands at least 0.2 um clear of the M5 supply straps (a VDD and VSS pair every 5.4 um), so that the router reaches it beside the strap. The pin positions are kept in the lane's pin file (``flow/lane/pin_placement.tcl``, made by ``make lane-pin-file`` from the base revision's pin stage), which the pin stage reads for both revisions, so the final revision keeps the outline and every pin of the base. The route stage stops on any pin within three routing pitches of a strap.

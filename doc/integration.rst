@@ -53,7 +53,7 @@ Clocks
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` are active low and may be asserted and released at any time, because each enters a synchronizer in its own domain. The internal reset follows the port two edges later. The AXI4 read port belongs to the core reset, so the interconnect must reset its side of ``mem_`` with ``rst_core_n``. Reads outstanding at a core reset are forgotten by the block. The NoC pass-through has no reset. The chip's NoC keeps its own reset.
+``rst_core_n`` and ``rst_cfg_n`` are active low and may be asserted and released at any time, because each enters a synchronizer in its own domain. Each reset must stay low for at least two cycles of its own clock, with that clock running. The internal reset follows the port two edges later. The AXI4 read port belongs to the core reset, so the interconnect must reset its side of ``mem_`` with ``rst_core_n``. Reads outstanding at a core reset are forgotten by the block. The NoC pass-through has no reset. The chip's NoC keeps its own reset.
 
 Interfaces
 ----------

@@ -84,7 +84,7 @@ The port belongs to the core reset. The interconnect must reset its side of the 
 Registers (``cfg_``)
 --------------------
 
-The registers are read and written over AXI4-Lite on ``clk_cfg``. The register storage, counters and status are on ``clk_core``. Byte strobes are honoured. An address that is not in the map reads 0 and returns SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored and returns OKAY.
+The registers are read and written over AXI4-Lite on ``clk_cfg``. The register storage, counters and status are on ``clk_core``. Byte strobes are honoured. An address that is not in the map reads 0 and returns SLVERR, and a write to it is ignored with SLVERR. Address bits 1:0 are ignored, so an access names the register whose word holds its address. A write to a read-only register is ignored and returns OKAY.
 
 ====================  ================  ======  ============================================================================================
 Offset                Name              Access  Function
@@ -110,7 +110,7 @@ Offset                Name              Access  Function
 0x414 + 0x20 n        LANE_WALKS        RO      walks held by lane ``n``, 0 to 8
 ====================  ================  ======  ============================================================================================
 
-``s`` is 0 to 3, ``l`` is 0 to 8 and ``n`` is 0 to 3. A lane's throughput figure is LANE_STEPS over LANE_COUNTED. Steps that the core makes while a run is still arriving (through the fill bypass) are not counted, because their cycles are not counted either. BUSY is high while any task is held in dispatch, a lane or the merge. ``cfg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is registered on ``clk_cfg``, so it follows the status within one ``clk_cfg`` cycle. Counters are 32 bits and wrap.
+``s`` is 0 to 3, ``l`` is 0 to 8 and ``n`` is 0 to 3. A lane's throughput figure is LANE_STEPS over LANE_COUNTED. Steps that the core makes while a run is still arriving (through the fill bypass) are not counted, because their cycles are not counted either. BUSY is high while any task is held in dispatch, a lane or the merge. A descriptor is held in dispatch from the handshake of its second beat. TASK_DONE is set when an end-only slot leaves the tuple port. ``cfg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is registered on ``clk_cfg``, so it follows the status within one ``clk_cfg`` cycle. Counters are 32 bits and wrap.
 
 A write reaches the core registers as a single core-cycle event, so a COMMAND bit acts exactly once per write. INVALIDATE holds new misses back and waits until no refill is outstanding and every lane stream has read once from the line it holds, then clears the valid bit of every line and sets ``IRQ_STATUS.INVALIDATE_DONE``. A lane that reads a line after the invalidation fetches it again from memory. Software must not change arrays that a running task reads, so it writes new data to memory, then sets INVALIDATE, waits for INVALIDATE_DONE, then sends the tasks that use the data.
 
@@ -143,9 +143,9 @@ rst_core_n  Clears walks, dispatch, merge, cache tags, refills, configuration, s
 rst_cfg_n   Clears the AXI4-Lite interface only. An access in flight is dropped without a response. Walks, configuration and status are kept.
 ==========  ============================================================================================================================================================================================
 
-Each reset port is active low and is sampled by a two-stage synchronizer in its own domain, so the internal reset asserts and releases on a clock edge, two edges after the port. Every ready and valid at a port is qualified by the synchronized reset, so a port closes in the cycle in which the logic behind it enters reset. The first cycle after the internal reset ends accepts transfers normally.
+Each reset port is active low and is sampled by a two-stage synchronizer in its own domain, so the internal reset asserts and releases on a clock edge, two edges after the port. Each reset must stay low for at least two cycles of its own clock, with that clock running. Every ready and valid at a port is qualified by the synchronized reset, so a port closes in the cycle in which the logic behind it enters reset. The first cycle after the internal reset ends accepts transfers normally.
 
-An access whose address is taken while the core is in reset never reaches the core registers, even when the reset ends before the access's turn, and completes with SLVERR (a read returns 0). A core reset while an access is being served completes that access once, with SLVERR, and a read returns 0. The AXI4-Lite interface never withdraws a response that it has raised.
+An access whose address is taken while the core is in reset never reaches the core registers, even when the reset ends before the access's turn, and completes with SLVERR (a read returns 0). An access acts on the core registers in the ``clk_cfg`` cycle before its response is raised. Its response is SLVERR, and a read returns 0, exactly when a core reset kept it from acting there, so an access taken before a short core reset can complete normally. The AXI4-Lite interface never withdraws a response that it has raised.
 
 Lane ports (``walker_lane``)
 ----------------------------

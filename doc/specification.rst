@@ -52,7 +52,7 @@ Both modes pass through the same heads here and take four steps. Intersect emits
 Order of results
 ----------------
 
-Within one task, tuples leave in ascending order of their coordinate path, compared from level 1 down to the leaf, which is the order of a depth-first walk. None is lost or repeated. Every task ends with exactly one end-only slot, after all of its tuples, and a task without a match emits only that slot. Slots of different tasks can interleave in any order, on a lane's tuple port as well as on the block's, and the tag in every slot tells them apart. A lane runs one walk at a time on its core, but a reserved task can end while a walk runs.
+Within one task, tuples leave in ascending order of their coordinate path, compared from level 1 down to the leaf, which is the order of a depth-first walk. None is lost or repeated. Every task ends with exactly one end-only slot, after all of its tuples, and a task without a match emits only that slot. Slots of different tasks can interleave in any order, on a lane's tuple port as well as on the block's, and the tag in every slot tells them apart. A lane takes its tasks onto its core one at a time, in the order in which it accepted them, reserved tasks included. A reserved task therefore ends after the walks accepted before it in that lane.
 
 Reserved tasks
 --------------
@@ -64,7 +64,7 @@ Root positions of operands outside the mask carry no meaning and are never read.
 Reading the operands
 --------------------
 
-A lane reads its operands in runs through its ``seg_`` ports. A run is up to 128 consecutive entries of one level array of one operand. It begins with the entry before the first entry that it walks, unless that entry would lie at position -1, so a run walks at most 127 entries of a fiber, and a fiber longer than that is walked in several runs. A match on the first walked entry of a run then still finds its child fiber in the buffer.
+A lane reads its operands in runs through its ``seg_`` ports. A run is up to 128 consecutive entries of one level array of one operand. It begins with the entry before the first entry that it walks, unless that entry would lie at position -1, so a run walks at most 127 entries of a fiber, and a fiber longer than that is walked in several runs. A match on the first walked entry of a run then still finds its child fiber in the buffer. After every return from a child level, also one whose fibers were all empty, the lane requests the parent level's runs again, each from the entry before its head, unless the level has ended.
 
 The crossbar reads the entry at position ``p`` of level ``l`` of operand slot ``s`` at byte address ``LEVEL_BASE[s][l] + 8 * p``. Software places every array so that this sum does not pass the top of the 40-bit address space.
 
