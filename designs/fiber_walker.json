@@ -76,15 +76,15 @@
       "+test=workload",
       "+test=r2",
       "+test=r3",
-      "+test=r4",
+      "+test=r4 +case=random_wide",
       "+test=r5",
       "+test=r6",
       "+test=r7",
       "+test=invalidate",
-      "+test=cfg_core_reset",
+      "+test=cfg_core_reset +case=random_deep +seed=3",
       "+test=read_error",
-      "+test=cases +case=random_mixed +case2=reserved +case3=empty +case4=run_boundary +rotate4=2 +seed=2",
-      "+test=cases +case=run_boundary +case2=random_deep +case3=random_wide +case4=starve_r1 +seed=3"
+      "+test=busy",
+      "+test=cases +case=random_mixed +case2=reserved +case3=empty +case4=run_boundary +rotate4=2 +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,18 +73,18 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
-      "+test=workload +union",
+      "+test=workload +case=union_workload +union",
       "+test=r2 +union",
       "+test=r3 +union",
-      "+test=r4 +union",
+      "+test=r4 +case=union_random_wide +union",
       "+test=r5 +union",
       "+test=r6 +union",
       "+test=r7 +union",
       "+test=invalidate +union",
-      "+test=cfg_core_reset +union",
+      "+test=cfg_core_reset +case=union_random_deep +seed=3 +union",
       "+test=read_error +union",
-      "+test=cases +case=union_random_mixed +case2=union_reserved +case3=empty +case4=run_boundary +rotate4=2 +seed=2 +union",
-      "+test=cases +case=union_workload +case2=union_random_deep +case3=union_random_wide +case4=starve_r1 +seed=3 +union"
+      "+test=busy +union",
+      "+test=cases +case=union_random_mixed +case2=union_reserved +case3=empty +case4=run_boundary +rotate4=2 +seed=2 +union"
     ]
   },
   "spec": "doc/specification.rst",

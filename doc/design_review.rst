@@ -129,7 +129,7 @@ Findings
      - A union workload averaging 1.74 slots per cycle at the port still failed 1.0 on the union lane, because the merge takes at most one slot of a lane per cycle, and a lane that emits on every step cannot make up a cycle in which another lane was served.
      - medium
      - The specification states the bound per lane and per cycle, not only on average, and the sustained union workload keeps the union walks' leaf fibers to eight entries, so that the lane's queue drains while it descends.
-     - Top run ``+test=cases +case=union_workload`` (final revision), two union tasks of eight, at 1.0 step per counted cycle on every lane.
+     - Top run ``+test=workload +case=union_workload`` (final revision and 1 GHz grade), two union tasks of eight, at 1.0 step per counted cycle on every lane.
    * - G1
      - At the base top, ``clk_cfg`` reaches its registers at about 152 ps and ``clk_core`` at about 377 ps, so the path from the register interface into the core registers has about 198 ps of setup credit and pays for the same skew with hold buffers. At 1.000 ns that path reads about -149 ps flat, and balancing the two trees was thought to gain only about 21 ps.
      - high

@@ -235,10 +235,15 @@ The top testbench ``tb/top/fiber_walker_tb.sv`` covers the findings that lie out
    * - ``+test=r7``
      - ``rst_cfg_n`` alone mid-walk, every read address inside the arrays
      - R7
+   * - ``+test=busy``
+     - ``STATUS.BUSY`` read across the hand-off of a task to one lane while the end-only slot of another lane's last task leaves, the hand-off and the read swept over 15 cycles each, with and without a leading task
+     - --
+
+The sign-off command allows a bench twelve runs, so the top's eleven tests share them with one run of cases, and two tests take a case of their own in place of their default ``top_r3``: ``+test=r4 +case=random_wide`` crosses its resets with the wide random walks, and ``+test=cfg_core_reset +case=random_deep +seed=3`` ends on the deep ones. The run ``+test=cases +case=random_mixed +case2=reserved +case3=empty +case4=run_boundary +rotate4=2 +seed=2`` takes the other four cases in turn, with ``INVALIDATE`` between their images. ``starve_r1`` runs at the top only inside ``+test=read_error``, under slow refills and error responses, and ``run_boundary`` only with its tasks rotated by two lanes.
 
 The lane's own RTL asserts that each galloping probe returns its verdict within 5 cycles. The testbenches check the ports only.
 
-In the final revision every run takes ``+union``, and a base case that holds an opcode-1 task is replaced by its ``union_`` twin, whose expectations are written with union mode. The lane runs of the final revision are the eight base runs whose cases hold no opcode-1 task and the four below. The top runs are the ten base tests and two runs of cases, which carry the twins and the union workload.
+In the final revision every run takes ``+union``, and a base case that holds an opcode-1 task is replaced by its ``union_`` twin, whose expectations are written with union mode. The lane runs of the final revision are the eight base runs whose cases hold no opcode-1 task and the four below. The top runs are the eleven base tests with the same case assignments, the union twins taking the place of ``random_wide``, ``random_deep``, ``random_mixed`` and ``reserved``, and ``+test=workload`` runs ``union_workload``, while ``+test=r7`` still runs ``workload``.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +264,8 @@ In the final revision every run takes ``+union``, and a base case that holds an 
    * - ``+case=union_throughput``
      - Union of unequal resident fibers with ``tuple_ready`` high, at least 1.0 step per counted cycle
      - U4
-   * - ``+test=cases +case=union_workload`` (top)
-     - The sustained workload with two union tasks of eight through the unchanged top, at least 1.0 step per counted cycle on every lane, with the union twins of the random cases
+   * - ``+test=workload +case=union_workload`` (top)
+     - The sustained workload with two union tasks of eight through the unchanged top, at least 1.0 step per counted cycle on every lane; its figures are the throughput figures of the final revision and the grade
      - U6, R2
 
 Revisions and RTL freeze

@@ -157,6 +157,9 @@ module task_dispatch
   end
 
   assign lane_valid = target_q;
-  assign busy = held_q;
+
+  // The status sees the lanes' figures through walks_q, one edge after ctl_walks counts a task that
+  // a lane has taken, so a task stays in busy until its lane's figure has settled here.
+  assign busy = held_q | (settle_q != 2'd0);
 
 endmodule

@@ -2300,6 +2300,93 @@ module fiber_walker_tb;
     finish_cases("cases");
   endtask
 
+  // BUSY read across the hand-off of a task to one lane while the last task of another lane leaves
+  task automatic test_busy();
+    int tasks [3];
+    longint taken [3];
+    longint done [3];
+    longint read_first;
+    longint read_last;
+    longint reads_before;
+    longint responses_before;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit dropped;
+    bit held;
+    int overlaps = 0;
+    int judged = 0;
+    start_up();
+    for (int index = 0; index < 3; index++)
+      tasks[index] = add_end_only_task({4{32'h8000_0000}}, {104'd0, 8'(8'hc0 + index), 4'd0, 4'd1, 4'd1, 4'd15});
+    tuple_ready_percent = 100;
+    task_gap = 0;
+
+    // with the leading task the second goes to lane 1 and the third to lane 0
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int spacing = 0; spacing < 15; spacing++) begin
+        for (int offset = 0; offset < 15; offset++) begin
+          for (int index = 0; index < 3; index++) begin
+            taken[index] = -1;
+            done[index] = -1;
+          end
+          read_first = -1;
+          read_last = -1;
+          reads_before = cfg_ar_taken;
+          responses_before = cfg_r_taken;
+          fork
+            begin
+              if (lead) begin
+                send_queue.push_back(tasks[0]);
+                sends_queued++;
+              end
+              send_queue.push_back(tasks[1]);
+              sends_queued++;
+              wait_core(spacing + 2 * lead);
+              send_queue.push_back(tasks[2]);
+              sends_queued++;
+            end
+            begin
+              wait_core(offset + 2 * lead);
+              cfg_read_status(REG_STATUS, data, response, dropped);
+            end
+            begin
+              int waited = 0;
+              while (waited < 400 && !(read_last >= 0 && done[1] >= 0 && done[2] >= 0 && (!lead || done[0] >= 0))) begin
+                core_step();
+                waited++;
+                for (int index = 0; index < 3; index++) begin
+                  if (taken[index] < 0 && task_state[tasks[index]] == SENT) taken[index] = core_cycle;
+                  if (taken[index] >= 0 && done[index] < 0 && task_state[tasks[index]] == DONE) done[index] = core_cycle;
+                end
+                if (read_first < 0 && cfg_ar_taken != reads_before) read_first = core_cycle;
+                if (read_last < 0 && cfg_r_taken != responses_before) read_last = core_cycle;
+              end
+              if (waited >= 400) fail("busy: tasks or the STATUS read not finished");
+            end
+          join
+          if (taken[2] < done[1]) overlaps++;
+
+          // a task is surely held from the cycle after its handshake to the cycle before its end-only slot leaves
+          held = 1;
+          for (longint cycle = read_first; cycle <= read_last; cycle++) begin
+            bit some = 0;
+            for (int index = 0; index < 3; index++) some |= taken[index] >= 0 && taken[index] < cycle && cycle < done[index];
+            held &= some;
+          end
+          if (held) begin
+            judged++;
+            if (response !== OKAY || data[0] !== 1'b1)
+              fail($sformatf("busy: STATUS reads %h (response %b) with a task held in every cycle from %0d to %0d, tasks taken at %0d %0d %0d and done at %0d %0d %0d",
+                             data, response, read_first, read_last, taken[0], taken[1], taken[2], done[0], done[1], done[2]));
+          end
+        end
+      end
+    end
+    $display("busy: %0d reads judged, %0d rounds with the third task taken before the second ended", judged, overlaps);
+    if (overlaps < 20 || judged < 20) fail("busy: too few hand-offs with a task held throughout a read");
+    check_counters("busy");
+  endtask
+
   // the runs are split over two processes, because one process holding them all compiles for minutes
   bit tests_start = 0;
 
@@ -2357,6 +2444,10 @@ module fiber_walker_tb;
         test_cases();
         finish_run();
       end
+      "busy": begin
+        test_busy();
+        finish_run();
+      end
       default: ;
     endcase
   end
@@ -2376,7 +2467,7 @@ module fiber_walker_tb;
     u_memory.rng_state = 32'h6a09_e667 ^ seed;
     u_noc.rng_state = 32'hbb67_ae85 ^ seed;
     case (test_name)
-      "workload", "r2", "r3", "r4", "r5", "r6", "r7", "invalidate", "cfg_core_reset", "read_error", "cases": tests_start = 1;
+      "workload", "r2", "r3", "r4", "r5", "r6", "r7", "invalidate", "cfg_core_reset", "read_error", "cases", "busy": tests_start = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
