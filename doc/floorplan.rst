@@ -39,7 +39,7 @@ Pins                                   Edge   Range along the edge
 ``noc_out_*``                          east   40 to 156, on M6
 =====================================  =====  ====================
 
-Signal pins on the north and south edges are on M5. The core clock and reset enter at the middle of the south edge, so that the one reset synchronizer of the core stands at equal distance from the four lanes. The base top's pin stage places the pins within these ranges. The 1 GHz grade's top keeps every pin of the base top, shape for shape, from the top's pin file (``flow/top/pin_placement.tcl``, made by ``make top-pin-file`` from the base revision's pin stage), which its pin stage reads.
+Signal pins on the north and south edges are on M5. The core clock and reset enter at the middle of the south edge, so that the one reset synchronizer of the core stands at equal distance from the four lanes. The pins were placed within these ranges by the base top's pin stage, and are kept, shape for shape, in the top's pin file (``flow/top/pin_placement.tcl``, made by ``make top-pin-file`` from that stage), which the pin stage of every top reads, so that the base top, the final revision's top and the 1 GHz grade's top have the same pins, and a change of the top's netlist moves none of them.
 
 Lane
 ----

@@ -5,8 +5,8 @@ source $::env(FLOW_SCRIPTS)/top/settings.tcl
 # the read port leaves north over the cache banks, and the NoC bus crosses from west to east at the height of
 # the lane row, on M6. The core clock and reset enter at the middle, so that the reset synchronizer stands
 # at equal distance from the four lanes.
-# A configuration that keeps the base top's pins (the 1 GHz grade) takes their shapes from the committed pin
-# file, which make top-pin-file writes from the base top's pin stage.
+# Every top configuration takes the pins' shapes from the committed pin file, which make top-pin-file wrote from
+# the base top's pin stage when the pins were first placed by the constraints below.
 set block [ord::get_db_block]
 proc pin_box {name layer x_min y_min x_max y_max} {
   set bterm [[ord::get_db_block] findBTerm $name]
