@@ -29,12 +29,14 @@ $(TOP)/cts/2_balance.input = $(TOP)/cts/1_stitch.odb
 $(TOP)/route/1_route.input = $(TOP)/cts/2_balance.odb
 $(TOP)/route/2_eco.input = $(TOP)/route/1_route.odb
 
+# Its ECO stage also gives constant outputs far from their buffers tie cells of their own (flow/top/constant_outputs.tcl).
+top_stage_env = $(TOP_BACKEND_ENV) $(if $(filter route/2_eco,$(1)),FLOW_ECO_TIES=1)
 define top_backend_stage
 $(TOP)/$(1).hash: $(call stage_inputs,$(TOP)/$(1),fiber_walker) flow/top/noc_routing.tcl flow/cts.tcl flow/clock_balance.tcl \
-  flow/scan_order.tcl flow/eco_steps.tcl $(TOP_LANE_FILES) FORCE
-	$$(call update_hash,$$(TOP_BACKEND_ENV))
+  flow/scan_order.tcl flow/eco_steps.tcl flow/top/constant_outputs.tcl $(TOP_LANE_FILES) FORCE
+	$$(call update_hash,$(call top_stage_env,$(1)))
 $(TOP)/$(1).odb: $(TOP)/$(1).hash
-	$$(TOP_BACKEND_ENV) FLOW_IN=$$($(TOP)/$(1).input) FLOW_OUT=$$@ \
+	$(call top_stage_env,$(1)) FLOW_IN=$$($(TOP)/$(1).input) FLOW_OUT=$$@ \
 	  $$(LAYOUT) -log $(TOP)/$(1).log $(call stage_script,fiber_walker,$(call stage_name,$(notdir $(1)))) > /dev/null
 endef
 $(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call top_backend_stage,$(stage))))
@@ -142,7 +144,7 @@ TOP_1G_ENV = $(fiber_walker_1g_LAYOUT_ENV) FLOW_BLOCK_LIB_TYPICAL=$(LANE_1G)/wal
 top_1g_stage_env = $(TOP_1G_ENV) $(if $(filter route/2_eco,$(1)),FLOW_ECO_SLEWS=1)
 define top_1g_stage
 $(TOP_1G)/$(1).hash: $(call stage_inputs,$(TOP_1G)/$(1),fiber_walker_1g) flow/top/noc_routing.tcl flow/cts.tcl \
-  flow/clock_balance.tcl flow/scan_order.tcl flow/eco_steps.tcl FORCE
+  flow/clock_balance.tcl flow/scan_order.tcl flow/eco_steps.tcl flow/top/constant_outputs.tcl FORCE
 	$$(call update_hash,$(call top_1g_stage_env,$(1)))
 $(TOP_1G)/$(1).odb: $(TOP_1G)/$(1).hash
 	$(call top_1g_stage_env,$(1)) FLOW_IN=$$($(TOP_1G)/$(1).input) FLOW_OUT=$$@ \

@@ -61,4 +61,9 @@ foreach inst $added {
 }
 route_changes $reports M7
 
+# The base top's constant outputs, which the final revision's top keeps; the 1 GHz top's swap stage does the same.
+if {[info exists ::env(FLOW_ECO_TIES)]} {
+  source $::env(FLOW_SCRIPTS)/top/constant_outputs.tcl
+}
+
 write_db $::env(FLOW_OUT)
