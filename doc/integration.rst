@@ -45,6 +45,11 @@ Release 1.2
 
 Release 1.2 lays out both revisions and the grade again, with the same RTL, ports, pins, outlines, macro places, power grids, scan chains, chain lengths and chain order, so that fewer hold buffers are needed (run record "Hold-buffer and power recovery"). Every view differs in content. One change reaches the ports: in the 850 MHz blocks of both revisions, ``clk_cfg``'s tree is now delayed at its root until its registers see about the mean arrival of ``clk_core``'s, as in the grade. The latest ``clk_cfg`` arrival at the registers was 172.5 ps at SS and 95.2 ps at FF in the views of releases 1.0 and 1.1. In release 1.2 it is 415.0 ps at SS and 237.1 ps at FF in both revisions, with a mean of 388.2 and 221.6 ps (388.3 and 221.6 ps in the final revision) against ``clk_core``'s 368.6 and 215.2 ps (372.4 and 217.3 ps); the 1 GHz grade's top, balanced in the same way since release 1.1, gives 376.4 and 221.2 ps latest (run record "Release run of 1.2", section "Insertion delay per clock", from the hand-off figures of that run). A chip built on the views of release 1.0 or 1.1 must therefore be timed again on release 1.2's, because the ``cfg_`` ports' clock-to-output and setup move by about that much.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one term of the top's RTL: ``STATUS.BUSY`` no longer reads 0 for the core cycle after a task is handed to a lane, so a poll of BUSY that reads 0 now means that no task is held (the interface document, "Registers"). The lanes' RTL is that of release 1.2. The three tops are placed and routed anew, with the same ports, pins, pin order, outline, macro places, power grid and chain lengths, so the tops' views differ in content from release 1.2's and a chip must time the block on release 1.3's views. The lanes are built again from the inputs of release 1.2 and give its sign-off figures. The latest ``clk_cfg`` arrival at the registers is 404.4 ps at SS and 239.2 ps at FF in both 850 MHz revisions, with a mean of 377.3 and 222.3 ps against ``clk_core``'s 356.0 and 208.8 ps (359.8 and 210.9 ps in the final revision), and 420.3 and 242.1 ps latest in the 1 GHz grade's top (run record "Release run of 1.3", section "Insertion delay per clock").
+
 Clocks
 ------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at one level, with the RTL of its time. Runs F and FT are of the final revision, and C, T and T2 of the base revision. The release run rebuilt and signed off all four configurations of release 1.0 in one clean ``make signoff``. The grade's runs GL and GT1 to GT4 are of the 1 GHz grade, in the working build, and the release run of 1.1 rebuilt and signed off all six configurations in one clean ``make signoff`` (its released rows equal those of release 1.0). The rows of run R2 are the layout tool's figures on the finish stage's parasitics of the working build before release 1.2's run, not the sign-off's. The release run of 1.2 is of commit 5124ef1; its row (1 GHz top, a) is the failed sign-off of the same layout built from commit 546a3e0, before the swap stage's margin for input paths, and the other configurations' rows of both commits are equal. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
+Each row is one run of the flow at one level, with the RTL of its time. Runs F and FT are of the final revision, and C, T and T2 of the base revision. The release run rebuilt and signed off all four configurations of release 1.0 in one clean ``make signoff``. The grade's runs GL and GT1 to GT4 are of the 1 GHz grade, in the working build, and the release run of 1.1 rebuilt and signed off all six configurations in one clean ``make signoff`` (its released rows equal those of release 1.0). The rows of run R2 are the layout tool's figures on the finish stage's parasitics of the working build before release 1.2's run, not the sign-off's. The release run of 1.2 is of commit 5124ef1; its row (1 GHz top, a) is the failed sign-off of the same layout built from commit 546a3e0, before the swap stage's margin for input paths, and the other configurations' rows of both commits are equal. The release run of 1.3 is of commit cc935c8; its three lanes give release 1.2's rows again, and its tops are laid out anew from the top RTL with the ``STATUS.BUSY`` mend. Slacks are at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics. Overflow is global placement's final density overflow, and area counts cells, taps and macros. Routed runs give the whole sign-off's figures on extracted parasitics instead, their overflow is global routing's, and their DRC count is the router's markers. The SRAM views are typical only, so every figure on an SRAM path is an estimate. The top's figures rest on the lane's Liberty view.
 
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps  Overflow  DRC  Area um2
@@ -50,11 +50,14 @@ Run                            Level  Stage reached  WNS ps  TNS ps      Hold ps
 `release_1_2`_ (1 GHz lane)    lane   sign-off       +40.8   0           +11.5    --        --   --
 `release_1_2`_ (1 GHz top, a)  top    sign-off       -2.3    -7.4        --       --        --   --
 `release_1_2`_ (1 GHz top)     top    sign-off       +8.5    0           +14.2    --        --   --
+`release_1_3`_ (base top)      top    sign-off       +81.1   0           +13.9    --        --   --
+`release_1_3`_ (final top)     top    sign-off       +80.8   0           +14.6    --        --   --
+`release_1_3`_ (1 GHz top)     top    sign-off       +13.7   0           +16.2    --        --   --
 =============================  =====  =============  ======  ==========  =======  ========  ===  ========
 
-For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed top is pictured in ``fiber_walker_routed.png``, and the 1 GHz grade's routed top of run GT4 in ``fiber_walker_1g_routed.png``. The grade's runs are at 1.000 ns; GT1 is the partial sign-off of slack, electrical and clocks before its threshold swap, and its whole sign-off failed the frozen pins.
+For the routed top, WNS and hold are the sign-off's where it timed the layout on the final views (runs 1 and 3), else the flow's on extracted wires. The deck did not finish at the top in run 3. In ``top_fourth_route`` it judged all 198 of its windows and found no marker beyond those of stock blocks, and run B of ``lane_pins_and_eco`` is the one routed run in which it found one (V0.M1.AUX.3, from the router's M1 patches). The DRC column counts the router's markers. The routed base top of the release run of 1.3 is pictured in ``fiber_walker_routed.png``, and the 1 GHz grade's routed top of run GT4 in ``fiber_walker_1g_routed.png``. The grade's runs are at 1.000 ns; GT1 is the partial sign-off of slack, electrical and clocks before its threshold swap, and its whole sign-off failed the frozen pins.
 
-The placed base lane of the release run (run 1.0, the placed database of its clean ``make signoff``) is pictured in ``walker_lane_placed.png``, and the routed lane in ``walker_lane_routed.png``. ``fiber_walker_placed.png`` shows the base top of run R2 (``recovery_1_2``) after its clock tree stage, with the standard cells coloured by unit (``make pictures``). Synthesis keeps the unit's name only on registers, clock gates and SRAMs, so every other logic cell and repair buffer is drawn in the unit of the nearest named cells that it feeds, or of those that feed it where it feeds none, as at a lane pin or an output port. The buffer trees of the resets and the scan enable are drawn with the other cells, and tap cells are left out.
+The placed base lane of the release run (run 1.0, the placed database of its clean ``make signoff``) is pictured in ``walker_lane_placed.png``, and the routed lane in ``walker_lane_routed.png``. ``fiber_walker_placed.png`` shows the base top of the release run of 1.3 (``release_1_3``) after its clock tree stage, with the standard cells coloured by unit (``make pictures``). Synthesis keeps the unit's name only on registers, clock gates and SRAMs, so every other logic cell and repair buffer is drawn in the unit of the nearest named cells that it feeds, or of those that feed it where it feeds none, as at a lane pin or an output port. The buffer trees of the resets and the scan enable are drawn with the other cells, and tap cells are left out.
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_scan_enable: top_scan_enable.rst
@@ -74,6 +77,7 @@ The placed base lane of the release run (run 1.0, the placed database of its cle
 .. _release_1_1: release_1_1.rst
 .. _recovery_1_2: recovery_1_2.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_3: release_1_3.rst
 
 .. _top_second_route: top_second_route.rst
 .. _top_third_route: top_third_route.rst

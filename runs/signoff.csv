@@ -2,51 +2,51 @@ name,figure,value
 fiber_walker,bench_cycles,13392
 fiber_walker,bench_lane_steps_per_cycle,1
 fiber_walker,bench_steps_per_cycle,4
-fiber_walker,cell_area_um2,5620.23
+fiber_walker,cell_area_um2,5618.55
 fiber_walker,core_area_um2,92775.5
 fiber_walker,die_area_um2,93481.1
 fiber_walker,excepted_endpoints,8
 fiber_walker,exceptions,12
-fiber_walker,hold_slack_ns,0.016085
+fiber_walker,hold_slack_ns,0.013855
 fiber_walker,max_delays_ns,1
 fiber_walker,period_ns,1.176
-fiber_walker,power_mw,166.536
-fiber_walker,setup_slack_ns,0.074824
-fiber_walker,synth_cells,20037
+fiber_walker,power_mw,166.443
+fiber_walker,setup_slack_ns,0.081082
+fiber_walker,synth_cells,20095
 fiber_walker,timed_endpoints,38702
-fiber_walker,wire_length_um,801611
-fiber_walker_1g,bench_cycles,13392
+fiber_walker,wire_length_um,806114
+fiber_walker_1g,bench_cycles,36675
 fiber_walker_1g,bench_lane_steps_per_cycle,1
 fiber_walker_1g,bench_steps_per_cycle,4
-fiber_walker_1g,cell_area_um2,5520.54
+fiber_walker_1g,cell_area_um2,5510.16
 fiber_walker_1g,core_area_um2,92775.5
 fiber_walker_1g,die_area_um2,93481.1
 fiber_walker_1g,excepted_endpoints,8
 fiber_walker_1g,exceptions,12
-fiber_walker_1g,hold_slack_ns,0.014161
+fiber_walker_1g,hold_slack_ns,0.016224
 fiber_walker_1g,max_delays_ns,1
 fiber_walker_1g,period_ns,1
-fiber_walker_1g,power_mw,180.521
-fiber_walker_1g,setup_slack_ns,0.008492
-fiber_walker_1g,synth_cells,20315
+fiber_walker_1g,power_mw,179.562
+fiber_walker_1g,setup_slack_ns,0.013694
+fiber_walker_1g,synth_cells,20161
 fiber_walker_1g,timed_endpoints,38700
-fiber_walker_1g,wire_length_um,804527
-fiber_walker_final,bench_cycles,13392
+fiber_walker_1g,wire_length_um,815544
+fiber_walker_final,bench_cycles,36675
 fiber_walker_final,bench_lane_steps_per_cycle,1
 fiber_walker_final,bench_steps_per_cycle,4
-fiber_walker_final,cell_area_um2,5625.56
+fiber_walker_final,cell_area_um2,5626.14
 fiber_walker_final,core_area_um2,92775.5
 fiber_walker_final,die_area_um2,93481.1
 fiber_walker_final,excepted_endpoints,8
 fiber_walker_final,exceptions,12
-fiber_walker_final,hold_slack_ns,0.016005
+fiber_walker_final,hold_slack_ns,0.014637
 fiber_walker_final,max_delays_ns,1
 fiber_walker_final,period_ns,1.176
-fiber_walker_final,power_mw,166.991
-fiber_walker_final,setup_slack_ns,0.071735
-fiber_walker_final,synth_cells,20037
+fiber_walker_final,power_mw,166.003
+fiber_walker_final,setup_slack_ns,0.080814
+fiber_walker_final,synth_cells,20095
 fiber_walker_final,timed_endpoints,38702
-fiber_walker_final,wire_length_um,801616
+fiber_walker_final,wire_length_um,806217
 walker_lane,bench_lane_steps_per_cycle,1
 walker_lane,cell_area_um2,4141.73
 walker_lane,core_area_um2,11675.7
