@@ -56,14 +56,14 @@ Release runs::
 
     walker_lane         07:14 to 07:34 UTC   SIGNOFF PASS walker_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     walker_lane_1g      07:25 to 07:43 UTC   SIGNOFF PASS walker_lane_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    fiber_walker        07:44 UTC on         running when this record was written
-    fiber_walker_1g     07:58 UTC on         running when this record was written
-    walker_lane_final   not started when this record was written
-    fiber_walker_final  not started when this record was written
+    fiber_walker        07:44 to 08:20 UTC   SIGNOFF PASS fiber_walker: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    fiber_walker_1g     07:58 to 08:32 UTC   SIGNOFF PASS fiber_walker_1g: 31 passed; not applicable: antenna, rebuilt, faults
+    walker_lane_final   08:33 to 08:46 UTC   SIGNOFF PASS walker_lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    fiber_walker_final  08:21 to 08:54 UTC   SIGNOFF PASS fiber_walker_final: 31 passed; not applicable: antenna, rebuilt, faults
 
-Each ended release run's ``record`` check compared its figures with the record of this run (15 items in a lane) and passed.
+Each release run's ``record`` check compared its figures with the record of this run (15 items in a lane, 18 at a top) and passed.
 
-``signoff/pending`` is empty. The recorded runs wrote the six configurations' figures into ``runs/signoff.csv``, which this record's commit holds. The three lanes gave every figure of release 1.2 again (setup, hold, drop, power, cells, area, port skew, mutants, hold buffers and leakage). The final revision's and the grade's throughput and power figures now come from ``+test=workload +case=union_workload``, the union workload (36,675 cycles against the base workload's 13,392), at 4.0 steps per cycle and 1.0 on every lane as before.
+``signoff/pending`` is empty. The recorded runs wrote the six configurations' figures into ``runs/signoff.csv``, which the commits of this record hold. The three lanes gave every figure of release 1.2 again (setup, hold, drop, power, cells, area, port skew, mutants, hold buffers and leakage). The final revision's and the grade's throughput and power figures now come from ``+test=workload +case=union_workload``, the union workload (36,675 cycles against the base workload's 13,392), at 4.0 steps per cycle and 1.0 on every lane as before.
 
 Own scripts
 -----------
@@ -173,4 +173,4 @@ The base top's ``clk_core`` figures count 25,343 registers and the final top's 2
 Not run or not ended
 --------------------
 
-The release runs of the base, final and 1 GHz tops and of the final lane had not ended when this record was written; until they end, release 1.3 rests on the recorded sign-offs of this run. The probes on the stopped runs' layouts (``--only`` groups) are partial sign-offs, not releases. The DRC deck judges a draw of windows, as in every release.
+Every part of the run has ended. The first release runs of the base lane and the base top were ended, as above, and run again in full. The probes on the stopped runs' layouts (``--only`` groups) are partial sign-offs, not releases. The DRC deck judges a draw of windows, as in every release.
