@@ -145,7 +145,7 @@ rst_cfg_n   Clears the AXI4-Lite interface only. An access in flight is dropped 
 
 Each reset port is active low and is sampled by a two-stage synchronizer in its own domain, so the internal reset asserts and releases on a clock edge, two edges after the port. Each reset must stay low for at least two cycles of its own clock, with that clock running. Every ready and valid at a port is qualified by the synchronized reset, so a port closes in the cycle in which the logic behind it enters reset. The first cycle after the internal reset ends accepts transfers normally.
 
-An access whose address is taken while the core is in reset never reaches the core registers, even when the reset ends before the access's turn, and completes with SLVERR (a read returns 0). An access acts on the core registers in the ``clk_cfg`` cycle before its response is raised. Its response is SLVERR, and a read returns 0, exactly when a core reset kept it from acting there, so an access taken before a short core reset can complete normally. The AXI4-Lite interface never withdraws a response that it has raised.
+An access whose address is taken while the core is in reset never reaches the core registers, even when the reset ends before the access's turn, and completes with SLVERR (a read returns 0). Any other access acts on the core registers in the first ``clk_core`` cycle of the ``clk_cfg`` cycle before the first cycle in which its response is valid. A core reset makes its response SLVERR, and a read return 0, exactly when the core is in reset in that ``clk_core`` cycle or in the one before it, so an access taken before a short core reset can complete normally. The AXI4-Lite interface never withdraws a response that it has raised.
 
 Lane ports (``walker_lane``)
 ----------------------------
