@@ -178,7 +178,7 @@ The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar an
      - Every step a match over nine runs, with the steps made through the fill bypass
      - R1
    * - ``+case=run_boundary``
-     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, every operand in turn galloping across runs of 300 dense entries and past the end of a run of 128 entries, with cycles lost to probes, every ordered pair of operands with the lagging one moving one to nine entries per advance, and every ordered pair with the lagging one skipping 15 and then 19 entries in a resident run, with the steps and probes of each walk
+     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, every operand in turn galloping across runs of 300 dense entries and past the end of a run of 128 entries, with cycles lost to probes, every ordered pair of operands with the lagging one moving one to nine entries per advance, every ordered pair with the lagging one skipping 15 and then 19 entries in a resident run, and every operand in turn moved on by exactly ten entries, the full-size window, in each far advance across a resident run of 128 entries, so that each search's first probe finds its target, with the steps and probes of each walk
      - R9
    * - ``+case=reserved``
      - Reserved opcodes, depth 0, 9 and 15, operand mask 0, and no memory read

@@ -475,6 +475,12 @@ def case_run_boundary(rng):
             if leading != lagging:
                 case.probing.add(len(case.tasks))
                 case.task(far_behind(case, lagging, leading), 1, 1 << lagging | 1 << leading, rng=rng)
+
+    # every operand in turn lags behind the next, which moves it on by ten entries, the full-size window, in each
+    # advance across its resident run of 128 entries, so that each search finds its target at its first probe
+    for lagging in range(NUM_OPERANDS):
+        leading = (lagging + 1) % NUM_OPERANDS
+        case.task(just_past_window(case, lagging, leading), 1, 1 << lagging | 1 << leading, rng=rng)
     return case
 
 
@@ -485,6 +491,19 @@ def far_behind(case, lagging, leading):
     roots = [None] * NUM_OPERANDS
     roots[lagging] = case.forests[lagging].add_root(leaf_fiber(range(0, 254, 2)))
     roots[leading] = case.forests[leading].add_root(leaf_fiber(list(range(127)) + [128, 160, 200]))
+    return roots
+
+
+def just_past_window(case, lagging, leading):
+    """Roots of a depth-1 walk in which every far advance moves the lagging operand on by exactly ten entries,
+    so that the entry after its full window is the target. The lagging fiber is one run of 128 entries,
+    0, 2, ..., 254. The leading fiber's first run matches the lagging one's first 65 entries, and the crossbar
+    serves its second run after the lagging operand's only run, so that run is resident when the far advances
+    come. They end on the lagging operand's entries 75, 86, 97, 108 and 119, each ten entries past the head."""
+    roots = [None] * NUM_OPERANDS
+    roots[lagging] = case.forests[lagging].add_root(leaf_fiber(range(0, 256, 2)))
+    targets = [2 * index for index in range(75, 128, 11)]
+    roots[leading] = case.forests[leading].add_root(leaf_fiber(list(range(127)) + [128] + targets))
     return roots
 
 
