@@ -178,7 +178,7 @@ The lane testbench ``tb/lane/walker_lane_tb.sv`` plays dispatch, the crossbar an
      - Every step a match over nine runs, with the steps made through the fill bypass
      - R1
    * - ``+case=run_boundary``
-     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, every operand in turn galloping across runs of 300 dense entries and past the end of a run of 128 entries, with cycles lost to probes, every ordered pair of operands with the lagging one moving one to nine entries per advance, every ordered pair with the lagging one skipping 15 and then 19 entries in a resident run, and every operand in turn moved on by exactly ten entries, the full-size window, in each far advance across a resident run of 128 entries, so that each search's first probe finds its target, with the steps and probes of each walk
+     - Inner fibers of 127, 128, 129 and 255 entries with matches on the first entry of each run, every operand in turn galloping across runs of 300 dense entries and past the end of a run of 128 entries, with cycles lost to probes, every ordered pair of operands with the lagging one moving one to nine entries per advance, and every ordered pair with the lagging one skipping 15 and then 19 entries in a resident run, with the steps and probes of each walk
      - R9
    * - ``+case=reserved``
      - Reserved opcodes, depth 0, 9 and 15, operand mask 0, and no memory read
@@ -240,6 +240,8 @@ The top testbench ``tb/top/fiber_walker_tb.sv`` covers the findings that lie out
      - --
 
 The sign-off command allows a bench twelve runs, so the top's eleven tests share them with one run of cases, and two tests take a case of their own in place of their default ``top_r3``: ``+test=r4 +case=random_wide`` crosses its resets with the wide random walks, and ``+test=cfg_core_reset +case=random_deep +seed=3`` ends on the deep ones. The run ``+test=cases +case=random_mixed +case2=reserved +case3=empty +case4=run_boundary +rotate4=2 +seed=2`` takes the other four cases in turn, with ``INVALIDATE`` between their images. ``starve_r1`` runs at the top only inside ``+test=read_error``, under slow refills and error responses, and ``run_boundary`` only with its tasks rotated by two lanes.
+
+The case ``first_probe`` runs in a second bench of each design, beside the twelve runs of its ``design.json``: the lane bench's ``+case=first_probe`` and the top bench's ``+test=cases +case=first_probe +seed=2``, each with ``+union`` in the final revision and the grade. In four depth-1 walks, sent one task at a time, each operand in turn lags behind the next. The lagging fiber is one run of 128 entries, 0, 2, ..., 254. The leading fiber matches its first 65 entries and then moves it on by exactly ten entries, the full-size window, in five far advances, to entries 75, 86, 97, 108 and 119 of its resident run, so that each galloping search finds its target at its first probe. The lane bench judges each walk as in ``run_boundary``, and the top bench checks every slot and that every task ends. The sign-off command runs a second bench in its coverage and mutation checks only: its bench check and its gate-level runs leave it out, and a release run does not count it.
 
 The lane's own RTL asserts that each galloping probe returns its verdict within 5 cycles. The testbenches check the ports only.
 

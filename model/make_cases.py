@@ -475,12 +475,6 @@ def case_run_boundary(rng):
             if leading != lagging:
                 case.probing.add(len(case.tasks))
                 case.task(far_behind(case, lagging, leading), 1, 1 << lagging | 1 << leading, rng=rng)
-
-    # every operand in turn lags behind the next, which moves it on by ten entries, the full-size window, in each
-    # advance across its resident run of 128 entries, so that each search finds its target at its first probe
-    for lagging in range(NUM_OPERANDS):
-        leading = (lagging + 1) % NUM_OPERANDS
-        case.task(just_past_window(case, lagging, leading), 1, 1 << lagging | 1 << leading, rng=rng)
     return case
 
 
@@ -505,6 +499,20 @@ def just_past_window(case, lagging, leading):
     targets = [2 * index for index in range(75, 128, 11)]
     roots[leading] = case.forests[leading].add_root(leaf_fiber(list(range(127)) + [128] + targets))
     return roots
+
+
+def case_first_probe(rng):
+    case = Case("first_probe", 0x01_0800_0200, FLAG_RANDOM_MEMORY | FLAG_RANDOM_TUPLE_READY | FLAG_PROBE | FLAG_SERIAL)
+    for operand in range(NUM_OPERANDS):
+        padding_root(rng, case.forests[operand], 1, length=5)
+
+    # every operand in turn lags behind the next, which moves it on by ten entries, the full-size window, in each
+    # advance across its resident run of 128 entries, so that each search finds its target at its first probe
+    for lagging in range(NUM_OPERANDS):
+        leading = (lagging + 1) % NUM_OPERANDS
+        case.probing.add(len(case.tasks))
+        case.task(just_past_window(case, lagging, leading), 1, 1 << lagging | 1 << leading, rng=rng)
+    return case
 
 
 def case_reserved(rng):
@@ -896,6 +904,7 @@ CASES = {
     "starve_r1": case_starve_r1,
     "equal_1024": case_equal_1024,
     "run_boundary": case_run_boundary,
+    "first_probe": case_first_probe,
     "reserved": case_reserved,
     "operands": case_operands,
     "empty": case_empty,

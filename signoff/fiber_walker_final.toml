@@ -76,3 +76,14 @@ reason = "slot 0 of every beat is valid, so its valid bit is 1, and bits 191:174
 what = "unread_input"
 names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
 reason = "every register is 32 bits wide and the byte lanes are selected by cfg_wstrb, so the byte offset within a register has no use"
+
+# The case first_probe: each operand in turn moved on by exactly the full-size window in each far advance, so that
+# every galloping search finds its target at its first probe (the specification's test plan). The bench of
+# design.json has its twelve runs, the most that a bench may have, so the case runs here, as a second bench of the
+# same top; it counts for coverage and mutants, and neither the bench check, the gate-level runs nor a release
+# runs it.
+[[extra_bench]]
+top = "fiber_walker_tb"
+files = ["build/revision_final/tb/top/axi_read_memory.sv", "build/revision_final/tb/top/noc_traffic.sv", "build/revision_final/tb/top/fiber_walker_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=cases +case=first_probe +seed=2 +union"]

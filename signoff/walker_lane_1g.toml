@@ -92,3 +92,14 @@ reason = "scan chains are stitched by location after the first global placement"
 what = "constant_output"
 names = ["tuple_data[164]", "tuple_data[174]", "tuple_data[175]", "tuple_data[176]", "tuple_data[177]", "tuple_data[178]", "tuple_data[179]", "tuple_data[180]", "tuple_data[181]", "tuple_data[182]", "tuple_data[183]", "tuple_data[184]", "tuple_data[185]", "tuple_data[186]", "tuple_data[187]", "tuple_data[188]", "tuple_data[189]", "tuple_data[190]", "tuple_data[191]"]
 reason = "every slot that a lane emits is valid, and bits 191:174 of a slot are zero by the slot format"
+
+# The case first_probe: each operand in turn moved on by exactly the full-size window in each far advance, so that
+# every galloping search finds its target at its first probe (the specification's test plan). The bench of
+# design.json has its twelve runs, the most that a bench may have, so the case runs here, as a second bench of the
+# same top; it counts for coverage and mutants, and neither the bench check, the gate-level runs nor a release
+# runs it.
+[[extra_bench]]
+top = "walker_lane_tb"
+files = ["build/revision_1g/tb/lane/walker_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=first_probe +union"]
